@@ -16,36 +16,14 @@ proc snap_down {value grid} {
 }
 
 # Outline
-# The core is sized for the cells after the scan swap, so the starting
-# utilization holds at the floorplan database that the later stages read.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block_db getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set name [$master getName]
-  if {[regsub {^DFF([HL])QN(x[0-9])} $name {SDF\1\2} twin_name]
-      && ![string match $scan_keep_plain [$inst getName]]} {
-    set twin [[ord::get_db] findMaster $twin_name]
-    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Die width is aspect_ratio times die height, with the core inside by core_margin.
-set b [expr {(2.0 * $aspect_ratio - 2.0) * $core_margin}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
-set core_height [snap $core_height $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# The outline is fixed at RTL freeze, where 62% starting utilization of the
+# frozen netlist with the scan swap gave this die: a core of 6,757 sites by
+# 838 rows. The floorplan check measures the utilization against it.
+set core_width [expr {6757 * $site_width}]
+set core_height [expr {838 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 set ram_height 84.0
 set stack_height [expr {$south_band_height + 2 * $ram_height + $ram_column_gap}]
