@@ -123,11 +123,15 @@ proc arrival {name property} {
   return $value
 }
 
+# In shift mode one clock reaches every sink through all six trees, so the
+# shift clock is judged as one domain too.
+if {$mode eq "shift"} {
+  set domain_sinks(shift_clk) [concat {*}[lmap domain [array names domain_sinks] { set domain_sinks($domain) }]]
+}
+
 set failed 0
 set worst_insertion 0
 set worst_skew 0
-set whole_latest -1e9
-set whole_earliest 1e9
 foreach domain [lsort [array names domain_sinks]] {
   set latest -1e9
   set middle_latest -1e9
@@ -151,18 +155,13 @@ foreach domain [lsort [array names domain_sinks]] {
   }
   set skew [expr {$middle_latest - $middle_earliest}]
   set register_skew [expr {[tcl::mathfunc::max {*}$register_middles] - [tcl::mathfunc::min {*}$register_middles]}]
-  puts [format "%s %s %-5s sinks %5d insertion %6.1f skew %5.1f (registers alone %5.1f, latest %s, earliest %s)" \
+  puts [format "%s %s %-9s sinks %5d insertion %6.1f skew %5.1f (registers alone %5.1f, latest %s, earliest %s)" \
     $mode $corner $domain [llength $domain_sinks($domain)] $latest $skew $register_skew $latest_pin $earliest_pin]
   set worst_insertion [expr {max($worst_insertion, $latest)}]
   set worst_skew [expr {max($worst_skew, $skew)}]
-  set whole_latest [expr {max($whole_latest, $middle_latest)}]
-  set whole_earliest [expr {min($whole_earliest, $middle_earliest)}]
 }
 puts [format "FIGURE clock_insertion_%s_%s_ps %.1f" $mode $corner $worst_insertion]
 puts [format "FIGURE clock_skew_%s_%s_ps %.1f" $mode $corner $worst_skew]
-if {$mode eq "shift"} {
-  puts [format "FIGURE clock_skew_across_trees_%s_ps %.1f" $corner [expr {$whole_latest - $whole_earliest}]]
-}
 if {$worst_insertion > $max_insertion || $worst_skew > $max_skew} {
   puts "FAIL clock trees $mode $corner: insertion at most $max_insertion ps, skew at most $max_skew ps"
   set failed 1
