@@ -907,4 +907,76 @@ module flm #(
     .evt_mask        (evt_mask)
   );
 
+  // Trigger latency
+  // The limit is 5 cycles from a flit's last beat in the deskew output register to its trigger
+  // record on evt_valid, while evt_ready stays high. The record's flit count finds that beat,
+  // because the format status shows the same count 3 cycles after it. Each judged record
+  // prints its latency, so the logs show how many were judged. The checks below also stop on
+  // core_rst_n itself, because the reset synchronizer starts unknown at power-up.
+  let trigger_shown(direction) = evt_valid && evt_data[63:60] == 4'd1 && evt_data[59] == direction;
+
+  let ready_held(cycles) = ($past(evt_ready, 1) || cycles < 1) && ($past(evt_ready, 2) || cycles < 2)
+                           && ($past(evt_ready, 3) || cycles < 3) && ($past(evt_ready, 4) || cycles < 4)
+                           && ($past(evt_ready, 5) || cycles < 5) && ($past(evt_ready, 6) || cycles < 6)
+                           && ($past(evt_ready, 7) || cycles < 7) && ($past(evt_ready, 8) || cycles < 8)
+                           && ($past(evt_ready, 9) || cycles < 9) && ($past(evt_ready, 10) || cycles < 10)
+                           && ($past(evt_ready, 11) || cycles < 11) && ($past(evt_ready, 12) || cycles < 12);
+
+  let flit_ended0(cycles) = $past(beat_last0, cycles) && $past(st_valid[0], cycles - 3)
+                            && $past(st_count[31:0], cycles - 3) == evt_data[31:0];
+  let flit_ended1(cycles) = $past(beat_last1, cycles) && $past(st_valid[1], cycles - 3)
+                            && $past(st_count[63:32], cycles - 3) == evt_data[31:0];
+
+  let trigger_judged0(cycles) = trigger_shown(0) && flit_ended0(cycles) && ready_held(cycles);
+  let trigger_judged1(cycles) = trigger_shown(1) && flit_ended1(cycles) && ready_held(cycles);
+
+  for (genvar cycles = 4; cycles <= 12; cycles = cycles + 1) begin : g_trigger_latency
+    trigger_latency0: assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n)
+                                       trigger_judged0(cycles) |-> cycles <= 5)
+      begin if (trigger_judged0(cycles)) $display("trigger record %0d core cycles after its last beat, direction 0, flit count %0d", cycles, $sampled(evt_data[31:0])); end
+    else
+      $error("trigger record over 5 core cycles after its last beat: %0d cycles, direction 0, flit count %0d", cycles, $sampled(evt_data[31:0]));
+
+    trigger_latency1: assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n)
+                                       trigger_judged1(cycles) |-> cycles <= 5)
+      begin if (trigger_judged1(cycles)) $display("trigger record %0d core cycles after its last beat, direction 1, flit count %0d", cycles, $sampled(evt_data[31:0])); end
+    else
+      $error("trigger record over 5 core cycles after its last beat: %0d cycles, direction 1, flit count %0d", cycles, $sampled(evt_data[31:0]));
+  end
+
+  // A record shown after 12 cycles of evt_ready high must have its beat in that window
+  trigger_beat0: assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n)
+                                  trigger_shown(0) && ready_held(12) |-> flit_ended0(4) || flit_ended0(5) || flit_ended0(6)
+                                  || flit_ended0(7) || flit_ended0(8) || flit_ended0(9) || flit_ended0(10) || flit_ended0(11)
+                                  || flit_ended0(12))
+    else $error("trigger record with no matching last beat: direction 0, flit count %0d", $sampled(evt_data[31:0]));
+
+  trigger_beat1: assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n)
+                                  trigger_shown(1) && ready_held(12) |-> flit_ended1(4) || flit_ended1(5) || flit_ended1(6)
+                                  || flit_ended1(7) || flit_ended1(8) || flit_ended1(9) || flit_ended1(10) || flit_ended1(11)
+                                  || flit_ended1(12))
+    else $error("trigger record with no matching last beat: direction 1, flit count %0d", $sampled(evt_data[31:0]));
+
+  // Root gates on an idle direction
+  // The gates must be shut once a direction has had no buffer read, beat or realignment for 18
+  // cycles (the 16-cycle drain and the two registers before the enable), no register access to
+  // it is pending and the core is out of reset. The first judged cycle after traffic prints a line.
+  let recent(active) = {$past(active, 17), $past(active, 16), $past(active, 15), $past(active, 14), $past(active, 13),
+                        $past(active, 12), $past(active, 11), $past(active, 10), $past(active, 9), $past(active, 8),
+                        $past(active, 7), $past(active, 6), $past(active, 5), $past(active, 4), $past(active, 3),
+                        $past(active, 2), $past(active, 1), active};
+
+  let direction_idle0 = recent(deskew_rd_en0 || beat_valid0 || realign[0]) == 18'd0 && !creg_dir_access[0];
+  let direction_idle1 = recent(deskew_rd_en1 || beat_valid1 || realign[1]) == 18'd0 && !creg_dir_access[1];
+
+  root_gate_idle0: assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) direction_idle0 |-> !unit_enable0)
+      begin if (direction_idle0 && $past(deskew_rd_en0 || beat_valid0 || realign[0], 18)) $display("root gate judged shut, direction 0"); end
+    else
+      $error("root gate open on an idle direction: direction 0");
+
+  root_gate_idle1: assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) direction_idle1 |-> !unit_enable1)
+      begin if (direction_idle1 && $past(deskew_rd_en1 || beat_valid1 || realign[1], 18)) $display("root gate judged shut, direction 1"); end
+    else
+      $error("root gate open on an idle direction: direction 1");
+
 endmodule

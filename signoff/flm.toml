@@ -129,6 +129,18 @@ what = "constant_output"
 names = ["evt_data[32]", "evt_data[33]", "evt_data[34]", "evt_data[35]", "evt_data[36]", "evt_data[37]", "evt_data[38]", "evt_data[39]", "evt_data[40]", "evt_data[41]", "evt_data[42]", "evt_data[43]", "evt_data[63]"]
 reason = "reserved bits [43:32] of the event record read 0, and the type codes 1 to 7 in [63:60] leave bit 63 at 0"
 
+# Faults that only the RTL's assertions see: the bench's own pin-level bound
+# passes a trigger record one cycle late, and no port shows a root gate held open.
+[[fault]]
+patch = "tests/faults/trigger_extra_stage.patch"
+fails = "bench"
+says = "trigger record over 5 core cycles after its last beat"
+
+[[fault]]
+patch = "tests/faults/root_gate_held_open.patch"
+fails = "bench"
+says = "root gate open on an idle direction"
+
 # Feed points of the drop analysis. Each rail's micro-bumps stand on a 50 um
 # square grid, VSS 25 um off VDD in both directions, with the first VDD bump
 # at (12.5, 12.5) um. A line holds one 16 um bump pad, as three points along
