@@ -212,3 +212,39 @@ with the trace in that document.
      - The mirror qualifies its decision with ``pre_numbered`` from the lookup cycle.
      - pipeline model, ``replay`` (an implied flit first after realignment), ``idle`` (a good
        implied flit after a core reset gets no number)
+
+After RTL freeze
+================
+
+Two cases that the bench could not see were found after RTL freeze. Each is closed by
+assertions in ``flm``, which synthesis passes over, and a fault in the sign-off configuration
+shows each assertion failing the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 34 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The bench bounded a trigger record only from the PHY pins (3 PHY cycles plus 17 core
+       cycles), so a record 6 or 7 core cycles after its flit's last deskewed beat, over the
+       limit of 5, still passed.
+     - moderate
+     - Assertions ``trigger_latency0`` and ``trigger_latency1`` measure that interval on every
+       record shown with ``evt_ready`` high and fail above 5 cycles. ``trigger_beat0`` and
+       ``trigger_beat1`` fail on a record with no matching beat. The pin-level bound stays.
+     - fault ``trigger_extra_stage`` (caught by ``idle``), judged in ``workload``, ``replay``,
+       ``idle``, ``capture`` and ``reset_min``
+   * - A2
+     - With the core reset term of the direction 1 root gate enable held at 1 (surviving
+       mutant 17), those gates never shut on an idle link. No port shows it, only idle power.
+     - moderate
+     - Assertions ``root_gate_idle0`` and ``root_gate_idle1`` require the enable low once a
+       direction has had no read, beat or realignment for 18 cycles, no register access and no
+       core reset.
+     - fault ``root_gate_held_open`` (every run fails, ``idle`` among them). The mutant runs
+       drop assertions, so mutant 17 still survives there.
