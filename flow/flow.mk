@@ -68,3 +68,17 @@ check_floorplan: $(BUILD_DIR)/3_place.odb
 # sign-off configuration
 feed_points: $(BUILD_DIR)/2_floorplan.odb flow/scripts/feed_points.tcl
 	@$(FLOW_ENV) $(PNR) -threads 1 -exit flow/scripts/feed_points.tcl 2>&1 | sed -n '/^\[power\]/,$$p'
+
+# Worst paths and hold cells of the final layout: setup at SS, then hold at
+# FF with the hold cells by endpoint class, one session per corner. It reads
+# the layout as built and never rebuilds it. CASE=FILE runs a bad input
+# (tests/cases/closure_report_*.tcl), which must fail.
+.PHONY: closure_report
+closure_report:
+	@mkdir -p $(BUILD_DIR)/reports; failed=0; for corner in ss ff; do \
+	  report=$(BUILD_DIR)/reports/closure_$$corner$(if $(CASE),_case).txt; \
+	  $(FLOW_ENV) REPORT_CORNER=$$corner REPORT_FILE=$$report $(if $(CASE),CHECK_CASE=$(CASE)) \
+	    $(PNR) -threads $(THREADS) -exit flow/scripts/closure_report.tcl > $$report.log 2>&1 || failed=1; \
+	  cat $$report; \
+	  grep -q "^PASS closure report" $$report || failed=1; \
+	done; exit $$failed
