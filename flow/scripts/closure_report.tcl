@@ -266,9 +266,90 @@ proc worst_paths {scene min_max} {
   lrange $path_ends 0 9
 }
 
+# Placed cells by origin
+# The first matching rule names a cell's origin. Cells that no step of the
+# layout flow added keep their synthesized names.
+set origins [list \
+  "hold cells"        [list name $hold_pattern] \
+  "clock tree"        {name clkbuf*} \
+  "scan stage"        {name scan_en_buf* scan_in_gate* scan_in_delay* scan_out_gate*} \
+  "port buffers"      {name input* output* port_buf_*} \
+  "repair buffers"    {name rebuffer* load_slew*} \
+  "repair, rebuilt"   {name remap*} \
+  "tie cells"         {master TIE*} \
+  "taps and fill"     {master TAPCELL* DECAP* FILLER*} \
+  "macros"            {block} \
+  "from synthesis"    {any}]
+proc origin_of {inst} {
+  global origins
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict for {origin rule} $origins {
+    set patterns [lrange $rule 1 end]
+    switch [lindex $rule 0] {
+      name {
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            return $origin
+          }
+        }
+      }
+      master {
+        foreach pattern $patterns {
+          if {[string match $pattern $master]} {
+            return $origin
+          }
+        }
+      }
+      block {
+        if {[[$inst getMaster] isBlock]} {
+          return $origin
+        }
+      }
+      any {
+        return $origin
+      }
+    }
+  }
+}
+
+proc print_origins {} {
+  global block_db origins flow_report
+  set counts {}
+  foreach inst [$block_db getInsts] {
+    dict incr counts [origin_of $inst]
+  }
+  say "== placed cells by origin"
+  set cells 0
+  dict for {origin rule} $origins {
+    set count [expr {[dict exists $counts $origin] ? [dict get $counts $origin] : 0}]
+    say [format "%-18s %7d" $origin $count]
+    if {$origin ni {"taps and fill" macros}} {
+      incr cells $count
+    }
+  }
+  say [format "%-18s %7d" "standard cells" $cells]
+
+  # Standard cells must match the final stage's count, which leaves out
+  # taps, fill and macros the same way.
+  if {![file exists $flow_report]} {
+    fail "no final stage report $flow_report"
+  }
+  set channel [open $flow_report]
+  set text [read $channel]
+  close $channel
+  if {![regexp {(?n)^cells (\d+),} $text -> recorded]} {
+    fail "no cell count in $flow_report"
+  }
+  if {$recorded != $cells} {
+    fail "origins add up to $cells standard cells, the final stage recorded $recorded"
+  }
+}
+
 # Setup at SS
 if {$corner eq "ss"} {
   print_paths "setup func $corner: ten worst paths" [worst_paths $corner max]
+  print_origins
   say "PASS closure report $corner"
   close $report_file
   exit 0
