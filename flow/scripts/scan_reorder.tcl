@@ -36,6 +36,43 @@ proc walk_from {start items} {
   return $order
 }
 
+# Leaf groups are walked the same way, but a step into a group that the
+# clock reaches later costs extra distance, so that most hops between
+# leaves run from a later leaf into an earlier one and keep their hold.
+set later_leaf_cost 10.0
+proc walk_groups {start groups} {
+  global later_leaf_cost dbu
+  set order {}
+  set here $start
+  set latency ""
+  while {[llength $groups]} {
+    set best 0
+    set best_cost inf
+    set index 0
+    foreach group $groups {
+      set cost [distance $here [lrange $group 1 2]]
+      if {$latency ne ""} {
+        set cost [expr {$cost + $later_leaf_cost * $dbu * max(0.0, [lindex $group 3] - $latency)}]
+      }
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    set group [lindex $groups $best]
+    lappend order [lindex $group 0]
+    set here [lrange $group 1 2]
+    set latency [lindex $group 3]
+    set groups [lreplace $groups $best $best]
+  }
+  return $order
+}
+
+proc clock_latency {inst} {
+  get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise
+}
+
 # Chains as stitched
 set chains {}
 set file [open $order_report]
@@ -69,8 +106,10 @@ proc drop_chain_buffers {iterm} {
 # but flops that share a leaf buffer now follow one another. A hop between
 # two leaves sees their skew with no common path to credit, and that is
 # where the shift paths need hold buffers.
+set dbu [$block_db getDefUnits]
 set file [open $order_report w]
 set leaf_changes 0
+set later_hops 0
 dict for {index flops} $chains {
   set in_gate [$block_db findInst "scan_in_gate$index"]
   set out_gate [$block_db findInst "scan_out_gate$index"]
@@ -83,13 +122,15 @@ dict for {index flops} $chains {
   dict for {leaf members} $leaves {
     set xs [lmap inst $members { lindex [location_of $inst] 0 }]
     set ys [lmap inst $members { lindex [location_of $inst] 1 }]
+    set latencies [lmap inst $members { clock_latency $inst }]
     lappend groups [list $members [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+    dict set leaf_latency $leaf [lindex $groups end 3]
   }
 
   set order {}
   set here [location_of $in_gate]
-  foreach members [walk_from $here $groups] {
+  foreach members [walk_groups $here $groups] {
     set items [lmap inst $members { concat $inst [location_of $inst] }]
     set walked [walk_from $here $items]
     lappend order {*}$walked
@@ -110,6 +151,9 @@ dict for {index flops} $chains {
     set leaf [[$inst findITerm CLK] getNet]
     if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
       incr leaf_changes
+      if {[dict get $leaf_latency [$leaf getName]] > [dict get $leaf_latency [$previous_leaf getName]]} {
+        incr later_hops
+      }
     }
     set previous_leaf $leaf
   }
@@ -117,4 +161,4 @@ dict for {index flops} $chains {
   $out_gate setDoNotTouch 1
 }
 close $file
-puts "scan: [dict size $chains] chains reordered, $leaf_changes hops between clock leaves"
+puts "scan: [dict size $chains] chains reordered, $leaf_changes hops between clock leaves, $later_hops of them into a later leaf"
