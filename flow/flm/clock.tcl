@@ -104,6 +104,8 @@ proc input_net {inst} {
 # corner by 16 ps, to within 1 ps of the limit.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set rehung 0
+set core_macro_buffers {}
+set rx_macro_buffers {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm net
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -139,28 +141,130 @@ foreach entry $macro_clock_pins {
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells $name]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[[$iterm getMTerm] getName] ne "wclk"} {
+    lappend core_macro_buffers [list $buffer $pin]
+  } elseif {[regexp {^u_buffer(\d)} $pin -> module]} {
+    lappend rx_macro_buffers [list $buffer $pin u_rx_clk_mux$module.u_mux]
+  }
 }
 puts "clock: $rehung of [llength $macro_clock_pins] macro clock pins buffered from the register trees"
+
+# Clock arrivals at the slow corner
+# The stage loads every corner, so a late arrival is the slow corner's. The
+# core clock reaches every register through the muxes' B1 pins in this
+# structural query, so the rx and cfg registers are taken out of its list.
+proc sink_arrivals {clock {others {}} {with_macros 1}} {
+  set excluded [dict create]
+  foreach other $others {
+    foreach pin [all_registers -clock $other -clock_pins] {
+      dict set excluded [get_full_name $pin] 1
+    }
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match {*DF*} $master] && !($with_macros && [string match {fake*} $master])} {
+      continue
+    }
+    if {[dict exists $excluded [get_full_name $pin]]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc span_centre {arrivals} {
+  expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
+}
+
+proc pin_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# Macro clock floor
+# The macros see their edge ahead of the registers, which saves hold
+# buffers at their inputs, but the skew limit counts them. A macro whose
+# edge comes more than 47 ps (45 ps between early and late) before the
+# latest core register gets a weaker clock buffer, one size at a time.
+set rx_and_cfg {rx_clk0 rx_clk1 rx_clk2 rx_clk3 cfg_clk}
+estimate_parasitics -placement
+set macro_floor [expr {[tcl::mathfunc::max {*}[sink_arrivals core_clk $rx_and_cfg 0]] - 47.0}]
+
+# Each entry holds a buffer and the pin whose arrival is judged, and the
+# shift arrival of an rx macro is its arrival from the rx clock pin moved to
+# the mux's B1 input.
+proc macro_arrival {entry} {
+  lassign $entry buffer pin mux
+  set arrival [pin_arrival $pin]
+  if {$mux ne ""} {
+    set arrival [expr {$arrival - [pin_arrival $mux/A1] + [pin_arrival $mux/B1]}]
+  }
+  return $arrival
+}
+
+proc weaken_early_macros {entries floor} {
+  set weakened 0
+  foreach weaker {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} {
+    set swapped 0
+    foreach entry $entries {
+      set buffer [lindex $entry 0]
+      if {[macro_arrival $entry] < $floor} {
+        unset_dont_touch [get_cells [$buffer getName]]
+        $buffer swapMaster [[ord::get_db] findMaster $weaker]
+        set_dont_touch [get_cells [$buffer getName]]
+        incr swapped
+      }
+    }
+    if {$swapped == 0} {
+      break
+    }
+    incr weakened $swapped
+    estimate_parasitics -placement
+  }
+  set early 0
+  foreach entry $entries {
+    if {[macro_arrival $entry] < $floor} {
+      incr early
+    }
+  }
+  puts [format "clock: macro floor %.0f ps, %d buffer swaps, %d macros still earlier" $floor $weakened $early]
+}
+
+weaken_early_macros $core_macro_buffers $macro_floor
 
 # Shift clock into the muxes
 # In shift mode core_clk reaches the rx and cfg trees through their muxes.
 # The tree builder hangs those mux inputs on core leaves, which would add
 # the whole core tree to their insertion, so each mux input is fed instead
-# from the core_clk pin by its own chain of buffers, one every 100 um.
+# by its own chain of buffers, one every 100 um, from the output of the
+# core tree's root buffer. That way the feeds share the long wire from the
+# core_clk pin to the root with the core registers. Chains that started at
+# the pin loaded it with their wires and pins, which cost the core
+# registers up to 30 ps of insertion.
+set clock_port [$block_db findBTerm core_clk]
+set root_net ""
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root_net [[[$iterm getInst] findITerm Y] getNet]
+    lassign [[$iterm getInst] getLocation] root_x root_y
+  }
+}
+if {$root_net eq ""} {
+  error "no root buffer on the core_clk net"
+}
+
 set chain_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set chain_step 100.0
 set dbu [$block_db getDefUnits]
-set clock_port [$block_db findBTerm core_clk]
-set port_box [$clock_port getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2 - 2 * $dbu}]
 set chains 0
 foreach mux [concat [lmap module {0 1 2 3} { string cat u_rx_clk_mux $module .u_mux }] u_cfg_clk_mux.u_mux] {
   set input [[$block_db findInst $mux] findITerm B1]
   lassign [$input getAvgXY] found mux_x mux_y
-  set steps [expr {max(1, int(ceil((abs($mux_x - $port_x) + abs($mux_y - $port_y)) / double($dbu) / $chain_step)))}]
+  set steps [expr {max(1, int(ceil((abs($mux_x - $root_x) + abs($mux_y - $root_y)) / double($dbu) / $chain_step)))}]
   $input disconnect
-  set net [$clock_port getNet]
+  set net $root_net
   for {set step 1} {$step <= $steps} {incr step} {
     set name "clkbuf_shift_[incr chains]"
     set buffer [odb::dbInst_create $block_db $chain_buffer $name]
@@ -168,46 +272,33 @@ foreach mux [concat [lmap module {0 1 2 3} { string cat u_rx_clk_mux $module .u_
     set net [odb::dbNet_create $block_db "${name}_out"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    set fraction [expr {($step - 0.5) / $steps}]
-    $buffer setLocation [expr {round($port_x + $fraction * ($mux_x - $port_x))}] \
-      [expr {round($port_y + $fraction * ($mux_y - $port_y))}]
+    set fraction [expr {($step - 1.0) / $steps}]
+    $buffer setLocation [expr {round($root_x + $fraction * ($mux_x - $root_x))}] \
+      [expr {round($root_y + $fraction * ($mux_y - $root_y))}]
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells $name]
   }
   $input connect $net
 }
-puts "clock: $chains buffers feed core_clk to the clock muxes"
+puts "clock: $chains buffers feed the core tree's root to the clock muxes"
 
 # Shift balance
-# In shift mode all six trees run on one clock, so each domain should see
-# its edge with the core registers. The chains above reach the muxes early,
-# the cfg mux by well over 100 ps because it stands next to the core_clk
-# pin. Buffers go in front of a mux input until the domain's estimated
-# shift latency is within 15 ps of the core registers' mean, at the slow
-# corner.
+# In shift mode all six trees run on one clock, and the skew limit covers
+# them as one domain. The spread that counts runs from the earliest sink to
+# the latest, macros included, so each domain's span of sink arrivals is
+# centred on the core tree's span. Buffers go in front of a mux input while
+# one more brings the two centres closer.
 estimate_parasitics -placement
-proc mean_register_latency {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match {*DF*} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  expr {$sum / $count}
-}
-
-set core_latency [mean_register_latency core_clk]
+set core_centre [span_centre [sink_arrivals core_clk $rx_and_cfg]]
 set pad_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set pads 0
 foreach {mux clock} {u_rx_clk_mux0.u_mux rx_clk0 u_rx_clk_mux1.u_mux rx_clk1 u_rx_clk_mux2.u_mux rx_clk2
                      u_rx_clk_mux3.u_mux rx_clk3 u_cfg_clk_mux.u_mux cfg_clk} {
-  set behind [expr {[mean_register_latency $clock] - [get_property [get_pins $mux/A1] arrival_max_rise]}]
+  set behind [expr {[span_centre [sink_arrivals $clock]] - [pin_arrival $mux/A1]}]
   set input [[$block_db findInst $mux] findITerm B1]
   lassign [$input getAvgXY] found mux_x mux_y
-  while {[get_property [get_pins $mux/B1] arrival_max_rise] + $behind < $core_latency - 15.0} {
+  while {1} {
+    set short [expr {$core_centre - [pin_arrival $mux/B1] - $behind}]
     set net [$input getNet]
     $input disconnect
     set name "clkbuf_shift_pad_[incr pads]"
@@ -219,10 +310,26 @@ foreach {mux clock} {u_rx_clk_mux0.u_mux rx_clk0 u_rx_clk_mux1.u_mux rx_clk1 u_r
     $input connect $padded
     $buffer setLocation $mux_x $mux_y
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells $name]
     estimate_parasitics -placement
+    if {abs($core_centre - [pin_arrival $mux/B1] - $behind) < abs($short)} {
+      set_dont_touch [get_cells $name]
+      continue
+    }
+
+    # One pad too many
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $padded
+    $input connect $net
+    incr pads -1
+    estimate_parasitics -placement
+    break
   }
-  puts [format "clock: %s shift latency about %.0f ps, core registers %.0f ps" $clock \
-    [expr {[get_property [get_pins $mux/B1] arrival_max_rise] + $behind}] $core_latency]
+  puts [format "clock: %s shift span centred at about %.0f ps, core span %.0f ps" $clock \
+    [expr {[pin_arrival $mux/B1] + $behind}] $core_centre]
 }
 
+# The regfiles' write clocks come early on the rx trees too, and in shift
+# mode the same floor applies to them.
+set macro_floor [expr {[tcl::mathfunc::max {*}[sink_arrivals core_clk $rx_and_cfg 0]] - 47.0}]
+weaken_early_macros $rx_macro_buffers $macro_floor
