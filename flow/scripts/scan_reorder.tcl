@@ -1,7 +1,6 @@
 # Scan chains reordered by clock leaf, once the trees exist
 
 set block_db [ord::get_db_block]
-set order_report $build_dir/reports/scan_order.txt
 
 proc location_of {inst} {
   lassign [$inst getLocation] x y
@@ -37,8 +36,11 @@ proc walk_from {start items} {
 }
 
 # Chains as stitched
+# The order is the scan stage's, read here and written elsewhere. The walk
+# below takes the first of two equally near flops, so an order rewritten by
+# an earlier run over another tree gave a layout that no clean build makes.
 set chains {}
-set file [open $order_report]
+set file [open $build_dir/reports/scan_order.txt]
 while {[gets $file line] >= 0} {
   lassign $line index name
   dict lappend chains $index [$block_db findInst $name]
@@ -69,7 +71,7 @@ proc drop_chain_buffers {iterm} {
 # but flops that share a leaf buffer now follow one another. A hop between
 # two leaves sees their skew with no common path to credit, and that is
 # where the shift paths need hold buffers.
-set file [open $order_report w]
+set file [open $build_dir/reports/4_cts_scan_order.txt w]
 set leaf_changes 0
 dict for {index flops} $chains {
   set in_gate [$block_db findInst "scan_in_gate$index"]
