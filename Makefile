@@ -11,6 +11,29 @@ all: synth
 $(BUILD):
 	mkdir -p $@
 
+# Stage signatures
+# Every stage depends on a signature file that holds the settings that
+# change its result and a hash of each file it reads, the signature of the
+# stage before it included. The file is rewritten only when that content
+# changes, so a stage reruns when the content of an input changes or when
+# the stage before it reran, and touching a file reruns nothing. The line
+# runs under make -n too, which then lists the stages that a change reruns.
+sign = +@flow/signature.sh $@ "$(1)" $(filter-out FORCE,$^) $(2)
+
+.PHONY: FORCE
+FORCE:
+
+# The constraints source the sign-off command's SDC helper where it is
+# installed.
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# The kit and the tool binaries reach every stage through the synthesis
+# signature, so a new kit or tool version reruns the whole flow.
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+$(BUILD)/kit.sig: $(wildcard $(KIT_DIR)/lef/* $(KIT_DIR)/lib/NLDM/* $(KIT_DIR)/gds/*) $(KIT_DIR)/setRC.tcl \
+		$(KIT_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/KLayout/asap7.lyt FORCE | $(BUILD)
+	$(call sign,FLOW_HOME=$(FLOW_HOME),$(foreach tool,$(SYNTH) $(PNR) $(KLAYOUT),$(shell command -v $(tool))))
+
 synth: $(BUILD)/synth.v
 
 include tools/tools.mk
