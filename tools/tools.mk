@@ -10,8 +10,13 @@ VERILATOR ?= verilator
 THREADS  ?= 4
 
 # Synthesis
-$(BUILD)/synth.v: $(RTL_FILES) constraints/flm_func.sdc tools/synth.tcl | $(BUILD)
-	$(SYNTH) tools/synth.tcl $(BUILD) $(MATCH_ENTRIES) $(THREADS) $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || (tail -40 $(BUILD)/synth.log; exit 1)
+$(BUILD)/synth.sig: $(BUILD)/kit.sig $(RTL_FILES) constraints/flm_func.sdc constraints/flm_common.sdc \
+		$(SDC_HELPER) tools/synth.tcl FORCE | $(BUILD)
+	$(call sign,MATCH_ENTRIES=$(MATCH_ENTRIES) THREADS=$(THREADS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sig
+	$(SYNTH) tools/synth.tcl $(BUILD) $(MATCH_ENTRIES) $(THREADS) $(RTL_FILES) > $(BUILD)/synth.log 2>&1 \
+		|| { tail -40 $(BUILD)/synth.log; rm -f $@; exit 1; }
 	@grep -E "cells|area" $(BUILD)/synth.stat | head -5
 
 # Equivalence of the synthesized netlist against the RTL
