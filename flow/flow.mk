@@ -1,11 +1,11 @@
-# Layout stages of the flm block, from the synthesized netlist to placement.
+# Layout stages of the flm block, from the synthesized netlist to GDS.
 # Included by the top Makefile after the tool settings, which give PNR,
 # OPENROAD and THREADS.
 
 BLOCK ?= flm
 BUILD_DIR ?= $(BUILD)
 FLOW_SETUP := flow/flm/setup.tcl flow/scripts/kit.tcl flow/scripts/load.tcl
-FLOW_SDC := constraints/flm_func.sdc constraints/flm_common.sdc
+FLOW_SDC := constraints/flm_func.sdc constraints/flm_common.sdc $(SDC_HELPER)
 MODE_SDC := $(FLOW_SDC) constraints/flm_shift.sdc
 FLOW_ENV = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
 KLAYOUT ?= klayout
@@ -22,38 +22,68 @@ gds: $(BUILD_DIR)/6_final.gds
 layout_picture: $(BUILD_DIR)/3_place.png
 final_picture: $(BUILD_DIR)/6_final.png
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(FLOW_SETUP) $(FLOW_SDC) \
-		flow/flm/floorplan.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+# Signatures
+# Each lists what its stage reads. The kit comes in with the synthesis
+# signature, and the scan reports that the clock and final stages read
+# come with the scan database, from the same run.
+$(BUILD_DIR)/2_floorplan.sig: $(BUILD)/synth.sig $(FLOW_SETUP) $(FLOW_SDC) flow/flm/floorplan.tcl \
+		flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl FORCE
+	$(call sign,THREADS=$(THREADS))
+
+$(BUILD_DIR)/3_place.sig: $(BUILD_DIR)/2_floorplan.sig $(FLOW_SETUP) $(FLOW_SDC) flow/scripts/place.tcl FORCE
+	$(call sign,THREADS=$(THREADS))
+
+$(BUILD_DIR)/3_scan.sig: $(BUILD_DIR)/3_place.sig $(FLOW_SETUP) $(FLOW_SDC) flow/scripts/scan_stitch.tcl FORCE
+	$(call sign,THREADS=$(THREADS))
+
+$(BUILD_DIR)/4_cts.sig: $(BUILD_DIR)/3_scan.sig $(FLOW_SETUP) $(MODE_SDC) flow/flm/clock.tcl \
+		flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl flow/scripts/report.tcl FORCE
+	$(call sign,THREADS=$(THREADS))
+
+$(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/4_cts.sig $(FLOW_SETUP) $(MODE_SDC) flow/scripts/route.tcl \
+		flow/scripts/report.tcl FORCE
+	$(call sign,THREADS=$(THREADS))
+
+$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_route.sig $(FLOW_SETUP) $(MODE_SDC) flow/scripts/finish.tcl \
+		flow/scripts/report.tcl FORCE
+	$(call sign,THREADS=$(THREADS))
+
+$(BUILD_DIR)/6_final_gds.sig: $(BUILD_DIR)/6_final.sig flow/scripts/merge_gds.py FORCE
+	$(call sign)
+
+# Stages
+# A stage that fails removes its database, which may already be written,
+# so that the next call runs it again.
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sig $(BUILD_DIR)/synth.v
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/floorplan.tcl > $(BUILD_DIR)/2_floorplan.log 2>&1 \
-		|| { tail -40 $(BUILD_DIR)/2_floorplan.log; exit 1; }
+		|| { tail -40 $(BUILD_DIR)/2_floorplan.log; rm -f $@; exit 1; }
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SETUP) $(FLOW_SDC) flow/scripts/place.tcl
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.sig $(BUILD_DIR)/2_floorplan.odb
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/place.tcl > $(BUILD_DIR)/3_place.log 2>&1 \
-		|| { tail -40 $(BUILD_DIR)/3_place.log; exit 1; }
+		|| { tail -40 $(BUILD_DIR)/3_place.log; rm -f $@; exit 1; }
 
-$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_place.odb $(FLOW_SETUP) $(FLOW_SDC) flow/scripts/scan_stitch.tcl
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.sig $(BUILD_DIR)/3_place.odb
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/scan_stitch.tcl > $(BUILD_DIR)/3_scan.log 2>&1 \
-		|| { tail -40 $(BUILD_DIR)/3_scan.log; exit 1; }
+		|| { tail -40 $(BUILD_DIR)/3_scan.log; rm -f $@; exit 1; }
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_scan.odb $(FLOW_SETUP) $(MODE_SDC) flow/flm/clock.tcl \
-		flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl flow/scripts/report.tcl
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sig $(BUILD_DIR)/3_scan.odb
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/cts.tcl > $(BUILD_DIR)/4_cts.log 2>&1 \
-		|| { tail -40 $(BUILD_DIR)/4_cts.log; exit 1; }
+		|| { tail -40 $(BUILD_DIR)/4_cts.log; rm -f $@; exit 1; }
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(FLOW_SETUP) $(MODE_SDC) flow/scripts/route.tcl flow/scripts/report.tcl
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig $(BUILD_DIR)/4_cts.odb
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/route.tcl > $(BUILD_DIR)/5_route.log 2>&1 \
-		|| { tail -40 $(BUILD_DIR)/5_route.log; exit 1; }
+		|| { tail -40 $(BUILD_DIR)/5_route.log; rm -f $@; exit 1; }
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(FLOW_SETUP) $(MODE_SDC) flow/scripts/finish.tcl flow/scripts/report.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.sig $(BUILD_DIR)/5_route.odb
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/finish.tcl > $(BUILD_DIR)/6_final.log 2>&1 \
-		|| { tail -40 $(BUILD_DIR)/6_final.log; exit 1; }
+		|| { tail -40 $(BUILD_DIR)/6_final.log; rm -f $@; exit 1; }
 
 # The kit ships no layout for the fakeram and fakeregfile macros, so their
 # cells stay empty in the GDS.
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/scripts/merge_gds.py
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_gds.sig $(BUILD_DIR)/6_final.odb
 	$(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd def=$(BUILD_DIR)/6_final.def -rd out=$@ \
 		-rd allow_empty='fakeram.*|fakeregfile.*' > $(BUILD_DIR)/6_final_gds.log 2>&1 \
-		|| { tail -20 $(BUILD_DIR)/6_final_gds.log; exit 1; }
+		|| { tail -20 $(BUILD_DIR)/6_final_gds.log; rm -f $@; exit 1; }
 
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD_DIR)/$*.def LAYOUT_IMAGE=$@ \
