@@ -248,3 +248,78 @@ shows each assertion failing the bench.
        core reset.
      - fault ``root_gate_held_open`` (every run fails, ``idle`` among them). The mutant runs
        drop assertions, so mutant 17 still survives there.
+
+Layout closure and hand-off
+===========================
+
+A read of the layout that first passed sign-off (commit b73033f), as a block owner taking
+it over, found the cases below. None of them failed the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 34 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The floorplan sized the outline from the netlist at every run, so a change after RTL
+       freeze would have moved the die and every macro.
+     - moderate
+     - The outline is fixed at the RTL-freeze die, 6,757 sites by 838 rows (369.20 x 230.58
+       um). The locked limits hold a die-area goal of 85,300 um2.
+     - sign-off ``goals``, ``make check_outline``
+   * - L2
+     - In scan shift one clock reaches every register through six trees, but the clock tree
+       check judged each tree alone. Over all of them the spread was 62.6 ps at SS, over the
+       60 ps limit.
+     - serious
+     - The check judges the shift clock as one domain. The shift feeds start from the core
+       root, each tree's span is centred on the core span, and early macros get weaker
+       clock buffers.
+     - ``make check_clock_trees`` (fails on b73033f), run record 7
+   * - L3
+     - Core insertion (376.1 ps) and skew (58.8 ps) at SS were within 4 ps and 1 ps of their
+       limits, with one extraction corner for all three.
+     - moderate
+     - The core_clk pin's net drives the root alone, and the macro clock floor holds the
+       macros within 47 ps of the latest register.
+     - ``make check_clock_trees``, run record 7
+   * - L4
+     - 5,552 hold cells stood unexplained against the plan's size estimate.
+     - minor
+     - Hold cells are counted by endpoint class. The scan reorder walks towards earlier
+       leaves, and the centred shift feeds removed most crossing cells.
+     - ``make closure_report`` (two bad inputs), run records 7 and 8
+   * - L5
+     - The clock stage wrote its scan order back into the file that it reads, so a rerun of
+       that stage gave a layout that no clean build makes, and make judged stages by date.
+     - serious
+     - The clock stage writes its own order file. Each stage reruns on a change of its
+       inputs' content, through a signature chained to the stage before.
+     - run record 9
+   * - V1
+     - The hand-off constraints sourced the sign-off command's helper from its install path.
+     - moderate
+     - Plain hand-off SDCs for each mode and corner, with every port delay a number.
+     - ``make check_handoff_sdc``
+   * - V2
+     - The timing model covered the functional mode only, and it was written without wire
+       delays.
+     - serious
+     - Six models, one for each mode and corner, written from extracted parasitics.
+     - ``make check_models``
+   * - V3
+     - Nothing compared the abstract with the layout.
+     - moderate
+     - The outline, every pin and the obstructions are compared with the final DEF.
+     - ``make check_abstract``
+   * - V4
+     - The released views were not in the repository, so nothing showed that they belong to
+       the signed-off layout.
+     - moderate
+     - ``views/`` holds the LEF, the models and the hand-off SDCs, and the sign-off
+       configuration lists them as rebuilt views.
+     - sign-off ``rebuilt``

@@ -37,7 +37,7 @@ signoff_step() {
 
 mkdir -p build
 
-step function signoff_step ci-function --only lock,design,bench,coverage,mutants
+step function signoff_step ci-function --only lock,design,bench,coverage,mutants,faults
 step synthesis make synth THREADS="$threads"
 step placement make place THREADS="$threads"
 step equivalence make equiv THREADS="$threads"
@@ -50,6 +50,9 @@ step target_checks make targets THREADS="$threads"
 step floorplan_check make check_floorplan THREADS="$threads"
 step floorplan_check_bad_case expect_failure env CHECK_SETUP=tests/cases/floorplan_top_layer_m8.tcl \
   CHECK_DEF=build/flm/3_place.def openroad -threads "$threads" -exit -no_init flow/check_floorplan.tcl
+step closure_report make closure_report THREADS="$threads"
+step closure_report_bad_case expect_failure make closure_report THREADS="$threads" \
+  CASE=tests/cases/closure_report_hold_subset.tcl
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
