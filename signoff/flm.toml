@@ -207,3 +207,17 @@ sources.VSS = [
   ["M9", 332.56, 130.30], ["M9", 332.56, 137.50], ["M9", 332.56, 144.70], ["M9", 337.96, 130.30], ["M9", 337.96, 137.50], ["M9", 337.96, 144.70], ["M9", 343.36, 130.30], ["M9", 343.36, 137.50], ["M9", 343.36, 144.70],
   ["M9", 332.56, 180.30], ["M9", 332.56, 187.50], ["M9", 332.56, 194.70], ["M9", 337.96, 180.30], ["M9", 337.96, 187.50], ["M9", 337.96, 194.70], ["M9", 343.36, 180.30], ["M9", 343.36, 187.50], ["M9", 343.36, 194.70],
 ]
+
+# Released views: make views builds them from the final layout, and make
+# release_views copies them into views/.
+[[rebuilt]]
+committed = "views/flm.lef"
+built = "$build/views/flm.lef"
+
+[[rebuilt]]
+committed = "views/flm_*.lib"
+built = "$build/views/flm_*.lib"
+
+[[rebuilt]]
+committed = "views/flm_*.sdc"
+built = "$build/views/flm_*.sdc"
