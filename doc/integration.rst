@@ -2,47 +2,184 @@
 Integration notes
 =================
 
-``flm`` is one flat hard block with 40 kit SRAM macros inside, no hardened partitions and a
+``flm`` is one flat hard block of 369.198 x 230.580 um with 40 kit SRAM macros inside and a
 single supply. It sits between the four PHY modules of the x32 link on its south side and the
-chip's event recorder, control processor and PLL on its north side. Its ports and registers are
-specified in the Flit link monitor interface document.
+chip's event recorder, control processor and PLL on its north side. Its ports and registers
+are specified in the Flit link monitor interface document. Figures below name the layout they
+were taken from. Those of commit b73033f will be replaced by the final layout's when its views
+are released.
 
 
-Clocks
-======
+Outline and pins
+================
+
+The block is a rectangle with its origin at the lower left corner. Signal pins are on M5 at the
+edges, and the supply pins are the vertical M9 straps across the whole block. The block uses
+M1 to M7 for signals and M8 and M9 for its power grid, so the abstract obstructs M1 to M9 over
+the whole outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 20 30
+   :widths: 14 12 74
 
-   * - Clock
-     - Source
-     - Frequency
-     - Pin
-   * - ``core_clk``
-     - chip PLL
-     - 1.475 GHz (678 ps)
-     - north edge, centre
-   * - ``rx_clk0`` to ``rx_clk3``
-     - PHY module m, with its data
-     - 1.0 GHz
-     - south edge, in module m's pin group
-   * - ``cfg_clk``
-     - control processor
-     - 100 MHz
-     - north edge
+   * - Edge
+     - Pins
+     - Contents
+   * - south
+     - 1040
+     - PHY modules 0 to 3 from west to east, each group holding ``phy{m}_data``,
+       ``phy{m}_valid``, ``phy{m}_sof``, ``rx_clk{m}`` and ``rx_rst_n{m}`` (260 pins)
+   * - north
+     - 187
+     - event port, register port, ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, within 180 um about the centre
+   * - M9 straps
+     - 2
+     - ``VDD`` and ``VSS``, 1.6 um wide, alternating at 2.7 um
+
+
+Clocks and port budgets
+=======================
 
 All clocks are asynchronous to each other, and the block synchronizes every crossing itself.
-The 3% setup uncertainty of each period must cover the jitter that the chip delivers. In scan
-shift ``core_clk`` carries the 200 MHz shift clock, and ``rx_clk0`` to ``rx_clk3`` and
-``cfg_clk`` are not used, so they may run or stop.
+The 3% setup uncertainty of each period must cover the jitter that the chip delivers. Each
+budget is the time that the outside takes, counted from the mean clock arrival at the block's
+registers of that clock. The chip must meet the budget at the pin, with the driver and load
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 16 22
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver, load
+   * - ``core_clk``
+     - 1.475 GHz
+     -
+     -
+     - BUFx8, 2 fF
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.0 GHz each
+     -
+     -
+     - BUFx8, 2 fF
+   * - ``cfg_clk``
+     - 100 MHz
+     -
+     -
+     - BUFx8, 2 fF
+   * - ``phy{m}_data``, ``phy{m}_valid``, ``phy{m}_sof``
+     - ``rx_clk{m}``
+     - 350 ps
+     -
+     - BUFx4, 1 fF
+   * - ``evt_ready``
+     - ``core_clk``
+     - 340 ps
+     -
+     - BUFx4, 1 fF
+   * - ``evt_data``, ``evt_valid``
+     - ``core_clk``
+     -
+     - 340 ps
+     - 4 fF
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 4.5 ns
+     -
+     - BUFx4, 1 fF
+   * - ``reg_rdata``, ``reg_ack``
+     - ``cfg_clk``
+     -
+     - 4.5 ns
+     - 4 fF
+   * - resets
+     - none
+     - 500 ps to the synchronizers
+     -
+     - BUFx4, 1 fF
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``core_clk``
+     - 2 ns
+     - 2 ns
+     - BUFx4, 1 fF / 4 fF
+
+Every hold budget is 0. In scan shift every input and output, the idle clock pins included,
+has 2 ns against the shift clock on ``core_clk``.
+
+Insertion is the latest arrival of the rising edge at a register or macro clock pin, counted
+from the block's clock pin with the late derate of 5%. Skew is the spread of the arrivals
+midway between early and late. The figures are those of the layout of commit b73033f, from the
+project's clock tree check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Tree
+     - Func SS
+     - Func TT
+     - Func FF
+     - Shift SS
+     - Shift TT
+     - Shift FF
+   * - ``core_clk``
+     - 376.1 / 58.8
+     - 284.9 / 49.1
+     - 236.5 / 44.2
+     - 376.1 / 58.8
+     - 284.9 / 49.1
+     - 236.5 / 44.2
+   * - ``rx_clk0``
+     - 183.4 / 26.1
+     - 137.4 / 16.7
+     - 112.0 / 16.2
+     - 352.2 / 26.1
+     - 268.9 / 16.7
+     - 222.4 / 16.2
+   * - ``rx_clk1``
+     - 171.0 / 21.3
+     - 124.1 / 12.5
+     - 98.1 / 7.3
+     - 340.3 / 21.3
+     - 253.6 / 12.5
+     - 205.1 / 7.3
+   * - ``rx_clk2``
+     - 193.3 / 30.5
+     - 136.5 / 21.1
+     - 105.4 / 16.0
+     - 350.4 / 30.5
+     - 254.8 / 21.1
+     - 202.1 / 16.0
+   * - ``rx_clk3``
+     - 187.7 / 26.0
+     - 140.7 / 23.5
+     - 114.9 / 22.6
+     - 334.9 / 26.0
+     - 252.3 / 23.5
+     - 207.0 / 22.6
+   * - ``cfg_clk``
+     - 146.9 / 4.4
+     - 106.7 / 4.1
+     - 83.9 / 4.0
+     - 330.0 / 4.4
+     - 234.3 / 4.1
+     - 179.5 / 4.0
+
+Each cell gives insertion / skew in ps. In shift every tree hangs from ``core_clk`` through its
+clock mux, so the rx and cfg figures count from ``core_clk``. The spread across all six trees
+in shift is 62.6 ps at SS, 52.7 at TT and 55.0 at FF.
 
 
 Resets
 ======
 
-Every reset is active low and may be asserted and released at any time, with no relation to any
-clock. The block synchronizes each one in its own domain.
+Every reset is active low and may be asserted and released at any time, in any order and with
+no relation to any clock. The block synchronizes each one in its own domain, and each one
+clears only its own domain.
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +198,12 @@ clock. The block synchronizes each one in its own domain.
        until both of its modules see a new marker.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - ``cfg_clk`` must run. An access in progress is abandoned, but it can still be
-       acknowledged in the first two ``cfg_clk`` edges after the fall, so the host should
-       ignore ``reg_ack`` while it holds ``cfg_rst_n`` low.
+     - ``cfg_clk`` must run. The host should ignore ``reg_ack`` while it holds ``cfg_rst_n``
+       low, because an access can still be acknowledged in the first two ``cfg_clk`` edges.
 
 A receive reset counts only while its clock runs, so a PHY that stops its clock during the
-reset holds ``rx_rst_n`` low until the clock has run 16 cycles.
+reset holds ``rx_rst_n`` low until the clock has run 16 cycles. The outcome of each reset at
+the ports is given in the interface document.
 
 
 Test mode and scan
@@ -74,12 +211,14 @@ Test mode and scan
 
 ``test_mode`` is static. It is 0 in functional operation and 1 for scan shift. Change it only
 while every reset is asserted, because the clock muxes that it drives are not glitch-free. In
-shift, ``scan_en`` is 1, ``core_clk`` carries the shift clock, every clock gate is open and the
-reset synchronizers pass the reset pins straight through, so hold all resets high. Sixteen chains
-run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays within one clock domain, and the
-first stages of synchronizers are not scanned. Both ends of every chain pass through an AND with
-``scan_en``, so ``scan_out`` is 0 in functional mode. The ASAP7 scan flop has only an inverted
-output, so every stage inverts, and a chain of odd length delivers its data inverted.
+shift, ``scan_en`` is 1, ``core_clk`` carries the 200 MHz shift clock, every clock gate is open
+and the reset synchronizers pass the reset pins straight through, so hold all resets high.
+``rx_clk0`` to ``rx_clk3`` and ``cfg_clk`` are not used in shift and may run or stop.
+
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays within one clock
+domain, and the first stages of synchronizers are not scanned. Both ends of every chain pass
+through an AND with ``scan_en``, so ``scan_out`` is 0 in functional mode. The ASAP7 scan flop
+has only an inverted output, so a chain marked as inverting delivers its data inverted.
 
 .. list-table::
    :header-rows: 1
@@ -88,86 +227,125 @@ output, so every stage inverts, and a chain of odd length delivers its data inve
    * - Chains
      - Domain
      - Flops each
-     - Notes
-   * - 0 to 10
+     - Inverting
+   * - 0
      - ``core_clk``
-     - 2,220 (chain 0: 2,219)
-     - strips of equal count from west to east, chain 0 inverts
+     - 2,219
+     - yes
+   * - 1 to 10
+     - ``core_clk``
+     - 2,220
+     - no
    * - 11 to 14
      - ``rx_clk0`` to ``rx_clk3``
-     - 308
-     -
+     - 312
+     - no
    * - 15
      - ``cfg_clk``
      - 87
-     - inverts
+     - yes
 
-These lengths come from the stitched layout at ``MATCH_ENTRIES = 8`` and move with the
-netlist. The scan stage writes them for every run.
+The lengths are those of the layout of commit b73033f. The scan stage writes them for every
+run.
 
 
-Pin edges
-=========
+Power
+=====
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 74
+   :widths: 46 22 32
 
-   * - Edge
-     - Pins
-     - Contents
-   * - south
-     - 1040
-     - PHY modules 0 to 3 from west to east, each group holding ``phy{m}_data``,
-       ``phy{m}_valid``, ``phy{m}_sof``, ``rx_clk{m}`` and ``rx_rst_n{m}`` (260 pins)
-   * - north
-     - 187
-     - event port, register port, ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, over the centre of the edge
+   * - Figure (TT)
+     - Value
+     - Source
+   * - Whole block, sign-off activity
+     - 231.6 mW
+     - sign-off power check, b73033f
+   * - of which in the 40 macros
+     - 211.4 mW (91%)
+     - sign-off power check, b73033f
+   * - Standard cells, full load (busy window of the workload)
+     - 95.93 mW
+     - own idle power check, b73033f
+   * - Standard cells, idle (link trained, valid low)
+     - 11.06 mW (11.53%)
+     - own idle power check, b73033f
 
-Signal pins are on M5. The block uses M1 to M7 for signals, and M8 and M9 only for its power
-straps. The supply pins are the top straps, and the block's IR-drop limit of 2.5% counts from
-them, so the chip grid's own drop comes on top.
+The two checks use different activity, so their standard-cell figures differ. The idle check
+leaves the macros out.
+
+The block's static IR drop is 1.50% on VDD and 1.62% on VSS of the 2.5% per rail that the
+specification allows, in the sign-off run of b73033f at 3.0 mW per 256x128 macro and 1.0 mW per
+64x64. The analysis feeds the grid at micro-bumps on a 50 um square grid per rail, VSS 25 um off
+VDD in both directions, with the first VDD bump at (12.5, 12.5) um and each bump a 16 um pad on
+the M9 straps below it. The chip's own grid drop up to these points comes on top and must stay
+within what is left of the chip's budget.
+
+
+Estimates
+=========
+
+The kit's macros have a typical view only, and every corner reads it. Every timing figure that
+crosses a macro, the macros' power and the drop analysis at 3.0 and 1.0 mW a macro are
+therefore estimates, and so are the timing models wherever a path starts or ends at a macro.
+The constraints give the macros 10% derates against 5% for the cells.
 
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off set from the routed layout.
+``make views`` builds the hand-off set from the routed layout, and ``make check_views`` holds
+the constraints, the models and the abstract to the layout (``checks/README.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 26 74
 
    * - View
      - Content
-   * - GDS
+   * - ``flm.gds``
      - the routed block merged with the kit's cells and the SRAM macros
-   * - LEF
-     - abstract with pins, obstructions over M1 to M7 and the supply straps
-   * - Liberty
-     - timing model of the routed block in functional mode at the SS, TT and FF corners, each
-       written in a session of its own from constraints without port drivers, the macro
-       timing resting on their typical view
-   * - netlist
+   * - ``flm.lef``
+     - abstract with the outline, every pin and obstructions over M1 to M9
+   * - ``flm_<mode>_<corner>.lib``
+     - timing model of the routed block, for ``func`` and ``shift`` at ``ss``, ``tt`` and
+       ``ff``, each written in a session of its own from constraints without port drivers
+   * - ``flm.v``
      - Verilog of the routed block, macros as instances
-   * - SPEF
-     - parasitics of the routed block at each extraction corner
-   * - SDC
-     - constraints for functional mode and for scan shift, as the block uses them. They read
-       ``constraints/flm_common.sdc`` by a relative path and take the port budgets from the
-       sign-off command's ``at_mean_arrival`` helper (``/opt/signoff/sdc.tcl``), so the chip
-       needs both or the budgets written out as plain delays.
+   * - ``flm_<corner>.spef``
+     - parasitics of the routed block, extracted with the kit's single set of rules
+   * - ``flm_<mode>_<corner>.sdc``
+     - the hand-off constraints of each mode at each corner
 
-The Liberty model and every timing figure that crosses an SRAM macro rest on the kit's
-typical-only macro model and are estimates.
+The LEF, the six models and the six hand-off constraint files are released in ``views/`` by
+``make release_views``, and the sign-off compares them with a fresh build.
+
+The block keeps two families of constraints. The project's own, ``constraints/flm_func.sdc``
+and ``constraints/flm_shift.sdc`` with ``constraints/flm_common.sdc``, count every port budget
+from the mean clock arrival at the registers. They take that arrival from the sign-off's
+helper at run time, so they need its script and follow any change of the clock trees. The
+hand-off files have the same clocks, exceptions, drivers and loads, but each port delay is a
+plain number against its clock. For an input it is the budget plus the clock's arrival at the
+reference register that the helper picks near the mean (late for ``-max``, early for ``-min``),
+and for an output the budget less that arrival. For example, ``phy0_data`` at SS gets
+522.0 ps for setup on the layout of b73033f, which is the 350 ps budget plus 172.0 ps of
+``rx_clk0`` arrival. A hand-off file is therefore right only for its corner and for the layout
+it was written from, and the port slacks that it gives equal those of the project's
+constraints there within 0.5 ps.
+
+The timing models hold the figures of the block as the sign-off times it, with the derates in
+their checks and nominal delays on their clock-to-output arcs, which the chip's own derates then
+cover. A model can't express the resets' bound that ignores clock latency, so it times each
+reset against the clocks of its synchronizers. Path exceptions with ``-through`` or ``-to`` are
+left out of the models, which can only make them tighter.
 
 
 What the chip must provide
 ==========================
 
-* PHY data, valid and marker within 350 ps of ``rx_clk{m}`` at the block's registers, with the
-  PHY adjacent to its pin group.
+* PHY data, valid and marker within the budget of ``rx_clk{m}``, with the PHY adjacent to its
+  pin group.
 * Markers only with valid and at least 16 rx cycles apart, on the first word of a flit, with
   both modules of a direction marking the same flits and at most 16 words of skew between them.
   A skew of 17 or 18 words may be reported, and 19 or more always is.
