@@ -1,11 +1,10 @@
 # Port figures of the block, or of its timing model in a wrapper, for one
 # mode and corner (ps). checks/model_check.py compares the two.
 #
-# Both read the same plain constraints, with the port drivers, loads and
-# derates of the project and the clocks ideal at the ports. The model's
-# checks carry the block's derates, and the timer derates its delay arcs as
-# those of any cell. The internal exceptions are dropped for the model,
-# which has no internal pins.
+# Both read the same plain constraints, with the data port drivers, loads
+# and derates of the project. The model's checks carry the block's derates,
+# and the timer derates its delay arcs as those of any cell. The internal
+# exceptions are dropped for the model, which has no internal pins.
 
 source flow/flm/setup.tcl
 set views_dir $::env(VIEWS_DIR)
@@ -94,15 +93,43 @@ set reset_clocks {core_rst_n core_clk cfg_rst_n cfg_clk}
 foreach module {0 1 2 3} {
   lappend reset_clocks rx_rst_n$module [list rx_clk$module core_clk]
 }
+set clock_inputs {cfg_clk core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 foreach command $kept {
   if {[regexp {^current_design} $command]} {
     continue
+  }
+
+  # Clock ports undriven
+  # The model is written without a driver on its clock ports, and its pin
+  # is a lumped capacitance that can't stand for the block's RC clock net,
+  # so a driver there would be timed differently on the two sides. Both
+  # sides time the clock ports as the model was written, at zero slew.
+  if {[regexp {^set_driving_cell .*\[get_ports \{(.*)\}\]$} $command -> ports]} {
+    set named [lmap port $ports { expr {$port in $clock_inputs ? $port : [continue]} }]
+    if {[llength $named] && [llength $named] != [llength $ports]} {
+      fail "a driver line mixes clock and data ports: $command"
+    }
+    if {[llength $named]} {
+      continue
+    }
   }
   if {$mode eq "func" && [regexp {^set_max_delay .*rst_n} $command]} {
     continue
   }
   eval $command
 }
+set_input_transition 0 [get_ports $clock_inputs]
+
+# Clock gates in shift
+# The kit's clock gate with SE held at 1 passes no rising edge in OpenSTA,
+# which would leave every register behind the gates unclocked in shift.
+# The gates' SE pins are set to 0 here, so their clock passes with the
+# enable unknown, as in the timer that wrote the model.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] -filter "lib_pin_name==SE"]
+if {$mode eq "shift" && [llength $gate_enables]} {
+  set_case_analysis 0 $gate_enables
+}
+
 if {$mode eq "func"} {
   dict for {reset clocks} $reset_clocks {
     foreach clock $clocks {
@@ -160,10 +187,10 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
 
 # Clock insertion
 # The block's figure is the spread of the rising edge's nominal arrival
-# over the clock pins of the registers that the clock reaches. Clock gates
-# and the macros, which are clocked early on purpose, are no sinks of the
-# model's clock tree arcs and are left out. The model's comes from its clock tree arcs at the
-# slew that the clock port sees here, which the comparison reads from the
+# over the clock pins of the registers and macros that the clock reaches.
+# The macros are clocked early on purpose and set the model's shortest
+# clock tree arc. The model's comes from its clock tree arcs at the slew
+# that the clock port sees here, which the comparison reads from the
 # Liberty.
 unset_timing_derate
 foreach clock [get_clocks *] {
@@ -175,10 +202,6 @@ foreach clock [get_clocks *] {
     # mux, so the arrival is read for this clock alone.
     set name [get_full_name $clock]
     foreach pin [all_registers -clock_pins -clock $clock] {
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {[string match ICG* $master] || $master in $macro_masters} {
-        continue
-      }
       with_output_to_variable text [list report_arrival -digits 3 $pin]
       if {[regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> min max]} {
         lappend early $min
