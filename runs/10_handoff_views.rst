@@ -44,33 +44,80 @@ it fails::
 Timing models
 -------------
 
-``make check_models`` fails on all six models. In the functional models the PHY, register and
-rx and cfg clock groups lie within 2 ps of the block, but the ``core_clk`` group does not:
-
-::
+The first ``make check_models`` failed on all six models. In the functional models the PHY,
+register and rx and cfg clock groups lay within 2 ps of the block, but the ``core_clk`` group
+did not, and the shift models carried arcs that the block left untimed::
 
   flm_func_ss evt        required_setup  worst difference   5.4 ps, tolerance 5.0: over (evt_ready model 721.6 block 716.2)
   flm_func_ss evt        required_hold   worst difference   7.1 ps, tolerance 5.0: over (evt_ready model 251.1 block 244.1)
-  flm_func_ss reset      required_setup  worst difference   5.2 ps, tolerance 5.1: over (core_rst_n model 758.8 block 753.7)
   flm_func_ss insertion core_clk min     worst difference -12.3 ps, tolerance 5.9: over (model 284.6 block 296.9)
-  flm_func_ss phy0       required_setup  worst difference  -0.2 ps, tolerance 5.0: ok
+  FAIL flm_shift_ss: phy0_data[0] required_setup is timed only in the model
 
-The model gives ``core_clk`` a lumped pin load of 32.4 fF, and its clock slew there is 71.9 ps
-against 80.5 ps at the block's own pin, so the model is 5 to 7 ps more pessimistic on every
-``core_clk`` port. The earliest register arrival is 9 to 12 ps later in the block than the
-model's shortest clock tree arc at every corner. We have not found what sets that arc.
+We read the paths of both sides with ``report_checks`` and found three faults of the check,
+none of the models.
 
-The shift models carry setup and hold arcs from the PHY and register inputs, whose flops take
-their scan input in shift, and from ``scan_in`` to ``scan_out``. On the block side OpenSTA with
-the kit's sequential Liberty leaves those ports untimed in shift (the project's constraints
-give them infinite slack there too), so the check reports 66 of them as timed only in the
-model. The sign-off times shift with its own copy of those views, which this check does not
-use. The shift models' core_clk insertion is 15 to 18 ps over the block's registers.
+The ``core_clk`` port groups. The check timed both sides with the BUFx8 driver of the hand-off
+constraints on the clock ports. The model is written without a driver there, and its pin is
+a lumped 34.4 fF (32.4 fF and the 2 fF outside load), where the block has an RC net of the same
+total to the root buffer. The same driver then gave 33.4 ps and 71.9 ps of slew into the
+model's pin, and 47.6 ps and 80.5 ps into the block's net, with 103 ps of slew at the root
+buffer's input. The model's clock tree arcs already hold that wire, so the port's delay and
+slew were counted twice in different ways, and setup came out optimistic and hold
+pessimistic by 5 to 7 ps. The check now times the clock ports of both sides as the model is
+written, undriven at zero slew. The data ports keep their drivers. A one-off run of the
+functional model at SS with a 40 ps slew on the clock ports also agreed to 2 ps in every
+group, so the tables hold away from their first point.
+
+The shortest ``core_clk`` insertion. The check left the macros out of the block's figure,
+but the model's ``min_clock_tree_path`` is the earliest sink, and that is a macro, which the
+tree clocks early on purpose. At SS with undriven clock ports the earliest register is at
+264.3 ps, the earliest macro (``u_capture1.g_column[0].u_sram.u_macro/clk``) at 242.6 ps, and
+the model's arc gives 242.8 ps. Macros now count as sinks.
+
+The shift models. OpenSTA passes no rising edge through the kit's clock gate while its SE pin
+is held at 1, which ``scan_en`` does in shift. The block's registers behind the twelve gates
+(the PHY input flops, the first flops of the scan chains and the capture write data among
+them) were therefore unclocked on the block side, while the timer that wrote the model
+clocks them. That left the PHY, ``scan_in`` and ``scan_out`` ports untimed in the block and
+its latest register 12 ps early. The check now sets the gates' SE pins to 0 in shift on both
+sides, so their clock passes with the enable unknown. No port is timed on one side only
+now. A port that is timed on one side only would be reported by name and
+count as a miss.
+
+Figures of the SS models, model less block at the worst port of the group (ps), from the
+check on the views of this record's final build:
+
+=====================================  ==============  ==============  =========
+Group, figure                          Before          After           Tolerance
+=====================================  ==============  ==============  =========
+func evt, required setup               +5.4            -0.1            5.0
+func evt, required hold                +7.1            +0.2            5.0
+func evt, latest arrival               +7.7            +0.8            9.4
+func reset, required setup             +5.2            -0.3            5.0
+func core_clk insertion, latest        +6.8            +0.2            6.3
+func core_clk insertion, earliest      -12.3           +0.1            5.0
+func phy0 to phy3, required hold       -1.7            -1.9            5.0
+shift phy0 to phy3, required setup     untimed         -0.8            5.0
+shift scan_in, required setup          untimed         +0.8            5.0
+shift scan_out, latest arrival         untimed         -1.9            11.5
+shift core_clk insertion, latest       +18.4           +0.2            6.3
+shift core_clk insertion, earliest     -10.9           0.0             5.0
+=====================================  ==============  ==============  =========
+
+The After column is timed with the clock ports undriven, so only the differences compare
+across the columns.
+
+``make check_models`` now passes on all six models. The largest difference left in any group
+at any mode and corner is 1.9 ps (``phy3_data[234]`` hold in the functional model at SS).
+The three checks of ``make check_views`` all passed, each run on its own with make at 4
+threads: the constraints in 178 s, the models in 286 s and the abstract in 7 s.
 
 With the ``phy0_valid`` setup arc made 30 ps short (``CASE=tests/cases/views_model_shifted_arc.py``)
-the PHY group, which passes on the real model, fails::
+the PHY group, which passes on the real model, still fails alone after these changes::
 
-  flm_func_ss phy0       required_setup  worst difference  30.2 ps, tolerance 5.0: over (phy0_valid model 933.0 block 902.8)
+  flm_func_ss phy0       required_setup  worst difference  30.0 ps, tolerance 5.0: over (phy0_valid model 924.2 block 894.2)
+
+The bad inputs of the constraint and abstract checks were run again too and fail as before.
 
 Abstract
 --------
@@ -86,18 +133,25 @@ it fails::
 Release
 -------
 
-``make release_views`` copied the thirteen files into ``views/``, and
-``signoff run signoff/flm.toml --only rebuilt --out build/so_rebuilt -j 4`` gave
+The model writer puts a comment line of its own into each Liberty file. ``views.tcl`` now
+drops such lines and states in the header that the groups with ``sdf_cond : "1'b1"`` hold
+the early delays. Two successive ``make views`` runs on the same layout (all outputs removed
+before the second, 3 minutes each at ``-j 3``) wrote the LEF, the six models and the six
+constraint files byte for byte alike (``cmp``, 13 of 13). ``make release_views`` copied them
+into ``views/``, where only the models' first lines changed, and
+``signoff run signoff/flm.toml --only rebuilt --out build/so_rebuilt2 -j 4`` gave
 ``PASS rebuilt 13 of 13 items passed``.
 
 Not checked
 -----------
 
-* Scan paths at the ports in shift, in both the constraint and the model checks, as above.
+* Scan paths at the ports in shift in the constraint check, where the project's constraints
+  leave the registers behind the clock gates unclocked in OpenSTA.
 * The models' internal paths, their pin capacitances and limits, and the tables away from the
   drivers and loads of the constraints.
-* Whether a second ``make views`` on the same layout writes identical files. The rebuilt
-  check ran once, against the build that was released.
+* The clock ports under a driver. The model's clock pin is a lumped capacitance, so a top
+  that drives it with a BUFx8 will see the ``core_clk`` arcs 5 to 7 ps off the block's own
+  figure at SS, as in the first run above. The top's own timing of its clock net decides there.
 * The abstract's obstructions also cover the pin shapes on M5 and M9. A router that will not
   reach a pin under an obstruction needs the pins cut out.
 * The view checks are not in CI. CI stops at the routed layout and builds no views, and the
