@@ -49,14 +49,17 @@ clean:
 ci:
 	tests/ci.sh
 
-# The whole sign-off: every stage from a clean build to GDS, the sign-off
-# command, then the project's own target checks. The command's status waits
-# in a file, so the checks run after a failure too, and the command has a
-# line of its own, because make -n runs every line that names $(MAKE).
-signoff: gds
-	signoff run signoff/flm.toml -j $(THREADS); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) --no-print-directory targets
-	@exit $$(cat $(BUILD)/signoff.status)
+# The whole sign-off: every stage from a clean build to GDS and the views,
+# the sign-off command, then the project's own target and view checks. The
+# command's status waits in a file, so the checks run after a failure too,
+# and the command has a line of its own, because make -n runs every line
+# that names $(MAKE). SIGNOFF_FLAGS passes --release or --record to it.
+SIGNOFF_JOBS ?= $(THREADS)
+signoff: gds views
+	signoff run signoff/flm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory targets; echo $$? > $(BUILD)/targets.status
+	$(MAKE) --no-print-directory check_views; echo $$? > $(BUILD)/views.status
+	@exit $$(( $$(cat $(BUILD)/signoff.status) + $$(cat $(BUILD)/targets.status) + $$(cat $(BUILD)/views.status) ))
 
 # The README's picture, written from the final layout's picture
 layout_doc: $(BUILD)/6_final.png
