@@ -112,8 +112,8 @@ has 2 ns against the shift clock on ``core_clk``.
 
 Insertion is the latest arrival of the rising edge at a register or macro clock pin, counted
 from the block's clock pin with the late derate of 5%. Skew is the spread of the arrivals
-midway between early and late. The figures are those of the layout of commit b73033f, from the
-project's clock tree check.
+midway between early and late. The figures are those of the released layout (run 10 of the
+run records), from the project's clock tree check.
 
 .. list-table::
    :header-rows: 1
@@ -127,51 +127,58 @@ project's clock tree check.
      - Shift TT
      - Shift FF
    * - ``core_clk``
-     - 376.1 / 58.8
-     - 284.9 / 49.1
-     - 236.5 / 44.2
-     - 376.1 / 58.8
-     - 284.9 / 49.1
-     - 236.5 / 44.2
+     - 348.0 / 46.8
+     - 262.2 / 35.7
+     - 219.3 / 35.6
+     - 348.0 / 46.8
+     - 262.2 / 35.7
+     - 219.3 / 35.6
    * - ``rx_clk0``
-     - 183.4 / 26.1
-     - 137.4 / 16.7
-     - 112.0 / 16.2
-     - 352.2 / 26.1
-     - 268.9 / 16.7
-     - 222.4 / 16.2
+     - 183.4 / 25.6
+     - 137.6 / 16.4
+     - 112.3 / 16.6
+     - 343.4 / 25.6
+     - 260.5 / 16.4
+     - 213.6 / 16.6
    * - ``rx_clk1``
-     - 171.0 / 21.3
-     - 124.1 / 12.5
-     - 98.1 / 7.3
-     - 340.3 / 21.3
-     - 253.6 / 12.5
-     - 205.1 / 7.3
+     - 168.2 / 8.9
+     - 122.1 / 5.0
+     - 97.8 / 6.0
+     - 312.8 / 8.9
+     - 231.7 / 5.0
+     - 186.9 / 6.0
    * - ``rx_clk2``
-     - 193.3 / 30.5
-     - 136.5 / 21.1
-     - 105.4 / 16.0
-     - 350.4 / 30.5
-     - 254.8 / 21.1
-     - 202.1 / 16.0
+     - 192.8 / 29.8
+     - 136.3 / 20.7
+     - 105.4 / 15.8
+     - 342.3 / 29.8
+     - 250.6 / 20.7
+     - 198.9 / 15.8
    * - ``rx_clk3``
-     - 187.7 / 26.0
-     - 140.7 / 23.5
-     - 114.9 / 22.6
-     - 334.9 / 26.0
-     - 252.3 / 23.5
-     - 207.0 / 22.6
+     - 188.2 / 26.2
+     - 141.1 / 23.7
+     - 115.2 / 22.8
+     - 351.1 / 26.2
+     - 266.8 / 23.7
+     - 219.2 / 22.8
    * - ``cfg_clk``
-     - 146.9 / 4.4
-     - 106.7 / 4.1
-     - 83.9 / 4.0
-     - 330.0 / 4.4
-     - 234.3 / 4.1
-     - 179.5 / 4.0
+     - 147.9 / 4.1
+     - 107.1 / 3.7
+     - 84.0 / 3.6
+     - 326.8 / 4.1
+     - 239.6 / 3.7
+     - 189.2 / 3.6
+   * - shift clock, all trees
+     - n/a
+     - n/a
+     - n/a
+     - 351.1 / 51.8
+     - 266.8 / 41.3
+     - 219.3 / 37.2
 
 Each cell gives insertion / skew in ps. In shift every tree hangs from ``core_clk`` through its
-clock mux, so the rx and cfg figures count from ``core_clk``. The spread across all six trees
-in shift is 62.6 ps at SS, 52.7 at TT and 55.0 at FF.
+clock mux, so the rx and cfg figures count from ``core_clk``, and the last row judges the shift
+clock over all six trees as one domain.
 
 
 Resets

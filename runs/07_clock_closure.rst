@@ -151,8 +151,10 @@ Every domain of both modes is within 365 ps of insertion at SS, and every domain
 50 ps of skew except the shift clock over all trees, at 51.8 ps. Its latest sink is a
 regfile write clock on rx3. The feed to rx3 is the longest, from the core root to the
 south-east corner, and it arrives about 10 ps after the core span's centre before any pad.
-A pad can only add delay, so the balance cannot take that back. A faster feed to the far
-muxes (stronger chain buffers, or a tap nearer the muxes) is the next step.
+A pad can only add delay, so the balance cannot take that back. A ninth run with BUFx16f
+in place of BUFx12f in the feeds made them slower, not faster (rx0 and rx3 7 and 6 ps later
+at the clock stage's estimate), and was stopped before routing. The feeds are close to the
+fastest that buffers every 100 um give, so a nearer tap is the next thing to try.
 
 Hold cells by class, from ``make closure_report`` on b73033f (run 8's record) and on the
 clean build of fbab3a1:
