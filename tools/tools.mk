@@ -9,6 +9,9 @@ STA      ?= sta
 VERILATOR ?= verilator
 THREADS  ?= 4
 
+# Settings of the router for the model writer
+VIEWS_HOOK ?= tools/views_timing.tcl
+
 # Synthesis
 $(BUILD)/synth.sig: $(BUILD)/kit.sig $(RTL_FILES) constraints/flm_func.sdc constraints/flm_common.sdc \
 		$(SDC_HELPER) tools/synth.tcl FORCE | $(BUILD)
