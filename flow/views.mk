@@ -8,7 +8,7 @@ VIEW_MODES := func shift
 VIEW_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_MODELS := $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/flm_$(run).lib)
 VIEW_SDCS := $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/flm_$(run).sdc)
-VIEW_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_HOOK=$(VIEWS_HOOK)
 
 .PHONY: views release_views check_views check_handoff_sdc check_models check_abstract
 
@@ -17,7 +17,7 @@ views: $(VIEWS_DIR)/flm.gds $(VIEW_MODELS) $(VIEW_SDCS)
 # One session a corner and mode. The functional session also writes the
 # corner's parasitics, and the one at SS the abstract and netlist.
 define view_rules
-$(VIEWS_DIR)/flm_$(1)_$(2).lib: $(BUILD_DIR)/6_final.odb flow/scripts/kit.tcl flow/scripts/views.tcl $(MODE_SDC)
+$(VIEWS_DIR)/flm_$(1)_$(2).lib: $(BUILD_DIR)/6_final.odb flow/scripts/kit.tcl flow/scripts/views.tcl $(VIEWS_HOOK) $(MODE_SDC)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PNR) -threads $(THREADS) -exit flow/scripts/views.tcl \
 		> $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1)_$(2).log; exit 1; }

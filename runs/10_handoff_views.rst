@@ -119,6 +119,73 @@ the PHY group, which passes on the real model, still fails alone after these cha
 
 The bad inputs of the constraint and abstract checks were run again too and fail as before.
 
+Models of the final layout
+--------------------------
+
+On the final layout of commit fbab3a1 the constraint and abstract checks passed, but four of
+the six models failed on the hold of ``evt_ready``. FF passed at 4.9 ps against a 5 ps
+tolerance::
+
+  flm_func_ss evt   required_hold   worst difference  19.1 ps, tolerance 5.0: over (evt_ready model 209.1 block 190.0)
+  flm_func_tt evt   required_hold   worst difference  13.5 ps, tolerance 5.0: over (evt_ready model 163.2 block 149.7)
+  flm_shift_ss evt  required_hold   worst difference  19.1 ps, tolerance 5.0: over (evt_ready model 209.1 block 190.0)
+  flm_shift_tt evt  required_hold   worst difference  13.5 ps, tolerance 5.0: over (evt_ready model 163.2 block 149.7)
+
+The block's earliest path at SS, timed under the check's conditions, rises from
+``evt_ready`` with 16.5 ps of slew, passes the hold buffer ``hold17514`` and ends at
+``u_events.out_trigger``. It takes 127.8 ps, against a capture clock at 298.4 ps, 8 ps of
+uncertainty and 11.4 ps of hold, which gives the 190.0 ps. The model has one hold arc on
+``evt_ready``, ``hold_rising`` to ``core_clk``. Its rising table is indexed by the clock slew
+and the data slew, and the check reads it at 0 ps (the undriven clock port) and 16.9 ps.
+That gives 204.4 ps, and 209.1 ps at the port with the uncertainty, less the 3.2 ps that the
+driver takes to reach the pin.
+
+The model was wrong, not the check. Timed in the router's own session, the one that writes
+the model, the earliest rising path went to ``u_events.shown[49]`` through ``_135351_``, an
+AOI322xp5 whose A1, B1 and C1 inputs share one net. The router times inputs on one net as
+switching together by default, and gave that gate 5.3 ps and 9.4 ps of output slew. The
+Liberty tables of C1 to Y give 22.6 to 23.5 ps over their conditions at that slew and load, and OpenSTA, like the
+sign-off timer, reads 21.5 ps with the early derate. With that gate 16 ps slower, the path
+is not the earliest in the block. The router's required time at zero slew was
+217.0 ps, exactly the table's first point plus the uncertainty, so the writer had copied its
+own timing faithfully.
+
+``views.tcl`` now sources the router's settings for the models from ``tools/``. These make the
+router time each input of such a gate on its own, as the tables do. The router then finds
+the block's path to ``u_events.out_trigger`` as well, with 198.0 ps at zero slew. The netlist,
+the abstract and the six constraint files were rebuilt byte for byte alike. Each model
+changed on 50 to 53 pins: ``evt_ready``, the register port inputs and, in the functional
+models at SS and TT, the minimum period of ``rx_clk1`` and ``rx_clk3`` (522.6 ps against
+523.0 ps at SS).
+
+Figures of the final layout, model less block at ``evt_ready`` (ps), from ``make check_models``
+on a copy of that layout with ``make views`` rerun:
+
+==========  ==================  ==================  =========
+Model       Before              After               Tolerance
+==========  ==================  ==================  =========
+func SS     +19.1               +0.0                5.0
+func TT     +13.5               -0.1                5.0
+func FF     +4.9                -0.1                5.0
+shift SS    +19.1               -0.7                5.0
+shift TT    +13.5               -0.2                5.0
+shift FF    +4.9                -0.1                5.0
+==========  ==================  ==================  =========
+
+After the change ``make views`` (``-j 3``, 3 threads a run) took 2.5 minutes, and
+``make check_views`` passed all three checks in 7 minutes at 3 threads: the six constraint
+files within 0.5 ps, all six models and the abstract. The largest difference left in any
+group is 1.9 ps (``scan_out[12]`` latest arrival in the shift model at SS, tolerance 10.5 ps),
+and 1.7 ps among the hold figures (``phy3_data[125]`` in the functional model at SS). The
+bad input of the model check still fails alone::
+
+  flm_func_ss phy0   required_setup  worst difference  30.0 ps, tolerance 5.0: over (phy0_valid model 912.1 block 882.1)
+  FAIL model flm_func_ss: figures over the tolerance of max(2%, 5 ps)
+
+The models in ``views/`` are still those of b73033f. They were not released again from the
+final layout, so the sign-off's rebuilt check on the final layout will find the six models and the six
+constraint files changed until ``make release_views`` is run on the final build.
+
 Abstract
 --------
 
@@ -154,5 +221,8 @@ Not checked
   figure at SS, as in the first run above. The top's own timing of its clock net decides there.
 * The abstract's obstructions also cover the pin shapes on M5 and M9. A router that will not
   reach a pin under an obstruction needs the pins cut out.
+* The router's own timing of the layout still takes the inputs of a gate on one net as
+  switching together. Only the models are written the other way, so the router's closure
+  figures can read such gates faster than sign-off does.
 * The view checks are not in CI. CI stops at the routed layout and builds no views, and the
   model check fails as described.

@@ -40,6 +40,16 @@ copy_without_drivers constraints/flm_$mode.sdc $sdc_dir/flm_$mode.sdc
 read_sdc $sdc_dir/flm_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Router settings for the models
+# The router must time the block as the sign-off timer does, one input of a
+# gate at a time from its tables, or the model's checks part from the
+# block's. Its own settings for that are in the file that VIEWS_HOOK names.
+if {![info exists ::env(VIEWS_HOOK)] || ![file exists $::env(VIEWS_HOOK)]} {
+  puts "Error: VIEWS_HOOK names no file of router settings"
+  exit 1
+}
+source $::env(VIEWS_HOOK)
+
 # Released views carry a header that names the command and no tool, date
 # or path, so that a rebuild of the same layout compares equal. Comment
 # lines of the writer's own are dropped for the same reason.
