@@ -5,9 +5,8 @@ Integration notes
 ``flm`` is one flat hard block of 369.198 x 230.580 um with 40 kit SRAM macros inside and a
 single supply. It sits between the four PHY modules of the x32 link on its south side and the
 chip's event recorder, control processor and PLL on its north side. Its ports and registers
-are specified in the Flit link monitor interface document. Figures below name the layout they
-were taken from. Those of commit b73033f will be replaced by the final layout's when its views
-are released.
+are specified in the Flit link monitor interface document. Every figure below is that of the
+released layout, Release 1.0 in the README, whose views stand in ``views/``.
 
 
 Outline and pins
@@ -252,8 +251,7 @@ has only an inverted output, so a chain marked as inverting delivers its data in
      - 87
      - yes
 
-The lengths are those of the layout of commit b73033f. The scan stage writes them for every
-run.
+The lengths are those of the released layout. The scan stage writes them for every run.
 
 
 Power
@@ -267,23 +265,23 @@ Power
      - Value
      - Source
    * - Whole block, sign-off activity
-     - 231.6 mW
-     - sign-off power check, b73033f
+     - 231.5 mW
+     - sign-off power check
    * - of which in the 40 macros
      - 211.4 mW (91%)
-     - sign-off power check, b73033f
+     - sign-off power check
    * - Standard cells, full load (busy window of the workload)
-     - 95.93 mW
-     - own idle power check, b73033f
+     - 95.53 mW
+     - own idle power check
    * - Standard cells, idle (link trained, valid low)
-     - 11.06 mW (11.53%)
-     - own idle power check, b73033f
+     - 10.96 mW (11.48%)
+     - own idle power check
 
 The two checks use different activity, so their standard-cell figures differ. The idle check
 leaves the macros out.
 
 The block's static IR drop is 1.50% on VDD and 1.62% on VSS of the 2.5% per rail that the
-specification allows, in the sign-off run of b73033f at 3.0 mW per 256x128 macro and 1.0 mW per
+specification allows, in the sign-off run of the released layout at 3.0 mW per 256x128 macro and 1.0 mW per
 64x64. The analysis feeds the grid at micro-bumps on a 50 um square grid per rail, VSS 25 um off
 VDD in both directions, with the first VDD bump at (12.5, 12.5) um and each bump a 16 um pad on
 the M9 straps below it. The chip's own grid drop up to these points comes on top and must stay
@@ -336,7 +334,7 @@ hand-off files have the same clocks, exceptions, drivers and loads, but each por
 plain number against its clock. For an input it is the budget plus the clock's arrival at the
 reference register that the helper picks near the mean (late for ``-max``, early for ``-min``),
 and for an output the budget less that arrival. For example, ``phy0_data`` at SS gets
-522.0 ps for setup on the layout of b73033f, which is the 350 ps budget plus 172.0 ps of
+522.0 ps for setup on the released layout, which is the 350 ps budget plus 172.0 ps of
 ``rx_clk0`` arrival. A hand-off file is therefore right only for its corner and for the layout
 it was written from, and the port slacks that it gives equal those of the project's
 constraints there within 0.5 ps.
