@@ -53,6 +53,14 @@ step floorplan_check_bad_case expect_failure env CHECK_SETUP=tests/cases/floorpl
 step closure_report make closure_report THREADS="$threads"
 step closure_report_bad_case expect_failure make closure_report THREADS="$threads" \
   CASE=tests/cases/closure_report_hold_subset.tcl
+step views make views THREADS="$threads"
+step view_checks make check_views THREADS="$threads"
+step view_sdc_bad_case expect_failure make check_handoff_sdc THREADS="$threads" \
+  CASE=tests/cases/views_sdc_shifted_budget.py
+step view_model_bad_case expect_failure make check_models THREADS="$threads" \
+  CASE=tests/cases/views_model_shifted_arc.py
+step view_abstract_bad_case expect_failure make check_abstract THREADS="$threads" \
+  CASE=tests/cases/views_abstract_moved_pin.py
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
