@@ -111,8 +111,9 @@ has 2 ns against the shift clock on ``core_clk``.
 
 Insertion is the latest arrival of the rising edge at a register or macro clock pin, counted
 from the block's clock pin with the late derate of 5%. Skew is the spread of the arrivals
-midway between early and late. The figures are those of the released layout (run 10 of the
-run records), from the project's clock tree check.
+midway between early and late. The figures are those of the released layout, from the
+project's clock tree check on the release build (run 13 of the run records; run 10 gave the
+same).
 
 .. list-table::
    :header-rows: 1

@@ -89,3 +89,63 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,024
      - `Sign-off pass of the frozen RTL <06_signoff_pass.rst>`_
+   * - 8
+     - b73033f with the scan reorder of c98df9f, from its placed database at 4 threads
+     - GDS, sign-off slack and electrical
+     - +43
+     - 0
+     - +11 (FF)
+     - 0
+     - 0 router, drc not run
+     - not read
+     - `Worst paths and hold cells <08_worst_paths_and_hold_cells.rst>`_
+   * - 9
+     - eight clock variants of 52b7bf9 to fbab3a1, from the b73033f scan database
+     - routed, own clock checks
+     - +23 to +41 (flow's report)
+     - 0
+     - not signed off
+     - not read
+     - not run
+     - not read
+     - `Clock closure <07_clock_closure.rst>`_
+   * - 10
+     - fbab3a1, clean build
+     - GDS, full sign-off (failed the record check only)
+     - +42
+     - 0
+     - +10 (shift FF)
+     - 0 (53 GCells over the derated capacity)
+     - 0 router, 0 drc
+     - 52,989
+     - `Clock closure <07_clock_closure.rst>`_
+   * - 11
+     - 411ec6d, clean and incremental builds at 4 threads
+     - GDS, final DEFs compared
+     - +26 (flow's report)
+     - 0
+     - not signed off
+     - not read
+     - not run
+     - not read
+     - `Incremental build <09_incremental_build.rst>`_
+   * - 12
+     - views of b73033f and of fbab3a1's layout
+     - views and their checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hand-off views <10_handoff_views.rst>`_
+   * - 13
+     - 7423120 (Release 1.0), clean build at 6 threads; release run on 92ddca2
+     - GDS, views, full sign-off PASS with ``--record``, then ``--release``
+     - +42
+     - 0
+     - +10 (shift FF)
+     - 0 (54 GCell edges over the derated capacity)
+     - 0 router, 0 drc
+     - 52,989
+     - `Release 1.0 <11_release.rst>`_
