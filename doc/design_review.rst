@@ -323,3 +323,11 @@ it over, found the cases below. None of them failed the sign-off command.
      - ``views/`` holds the LEF, the models and the hand-off SDCs, and the sign-off
        configuration lists them as rebuilt views.
      - sign-off ``rebuilt``
+   * - V5
+     - A clean build of the first release candidate (b90f25e) gave hand-off SDCs that
+       differed from ``views/`` in four of six files, in the order of the macro derate
+       lines alone, so the sign-off's rebuilt check would have failed on an unchanged
+       layout.
+     - minor
+     - The hand-off SDC writer lists those lines sorted by macro (7423120).
+     - sign-off ``rebuilt`` in the release build, run record 11
