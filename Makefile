@@ -41,6 +41,8 @@ include tools/tools.mk
 -include flow/views.mk
 -include murphi/model.mk
 include checks/checks.mk
+-include eco/eco.mk
+-include tests/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)
