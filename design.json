@@ -15,6 +15,7 @@
     "rtl/flm_trigger.v",
     "rtl/flm_capture.v",
     "rtl/flm_events.v",
+    "rtl/flm_revision.v",
     "rtl/flm_stats.v",
     "rtl/flm_reg_port.v",
     "rtl/flm_reg_bridge.v",

@@ -33,7 +33,7 @@ module flm_stats #(
   output      [7:0] evt_mask
 );
 
-  localparam [31:0] ID_VALUE = 32'h464C4D01;
+  localparam [23:0] ID_NAME = 24'h464C4D;
   localparam  [3:0] ENTRIES_FIELD = MATCH_ENTRIES;
 
   // Local copy of the core reset, which drives the counter flops from here rather than from the
@@ -250,11 +250,21 @@ module flm_stats #(
 
   wire [15:0] high_word = high_hold + {15'd0, hold_carry};
 
+  // ID register
+  // The low byte is the revision, set in metal (flm_revision).
+  wire [7:0] revision;
+
+  flm_revision #(
+    .VALUE(8'h01)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // Read data, from exclusive selects
   wire [31:0] read_value = ({32{read_dir_low}} & dir_low_part)
                          | ({32{read_high}} & {16'd0, high_word})
                          | ({32{read_dropped_low}} & dropped_low)
-                         | ({32{read_id}} & ID_VALUE)
+                         | ({32{read_id}} & {ID_NAME, revision})
                          | ({32{read_params}} & {28'd0, ENTRIES_FIELD})
                          | ({32{read_mask}} & {24'd0, evt_mask});
 
