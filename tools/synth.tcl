@@ -29,6 +29,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Both tie cells of every revision bit stay, the open one too, so that a
+# metal-only edit can change the bit.
+set_dont_touch [get_cells u_stats.u_revision]
+
 read_sdc -read_dir /opt/signoff constraints/flm_func.sdc
 
 synthesize -effort medium -stages $build/synth_stages
