@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include murphi/model.mk
 include checks/checks.mk
+-include tests/mutant17/mutant17.mk
 -include eco/eco.mk
 -include tests/formal/formal.mk
 
