@@ -1,69 +1,234 @@
 #!/usr/bin/env bash
-# The checks that run on every landing. Each step prints PASS or FAIL; the
-# last line counts them.
+# The checks that run on every landing, side by side where they can
 set -u
 cd "$(dirname "$0")/.."
-threads=${THREADS:-6}
-passed=0
-failed=0
-failed_steps=()
 
+# The flow's own thread count is part of every stage signature, and a run
+# repeats exactly only at the same count, so it stays at 6 unless told.
+threads=${THREADS:-6}
+signoff_jobs=${SIGNOFF_JOBS:-4}
+side_threads=${SIDE_THREADS:-2}
+dry=${CI_DRY:-}
+
+ci_dir=build/ci
+rm -rf "$ci_dir"
+mkdir -p "$ci_dir"
+steps=()
+
+# Step runner
+# Every step starts at once in the background and waits for the steps that
+# it needs, which must pass. A step that can't start fails, and a bad case
+# passes only when its command fails.
 step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
-    echo "PASS  $name"
-    passed=$((passed + 1))
+  declare_step "$1" "$2"
+  run_step pass "$@" &
+}
+
+bad_case() {
+  declare_step "$1" "$2"
+  run_step bad "$@" &
+}
+
+declare_step() {
+  local need
+  for need in ${2//[-,]/ }; do
+    [[ " ${steps[*]} " == *" $need "* ]] || { echo "ci: $1 needs $need, which is not declared before it"; exit 2; }
+  done
+  steps+=("$1")
+}
+
+run_step() {
+  local kind=$1 name=$2 needs=$3
+  shift 3
+  local log=$ci_dir/$name.log need status problem
+
+  for need in ${needs//[-,]/ }; do
+    until [ -e "$ci_dir/$need.result" ]; do sleep 2; done
+    if ! grep -q "^PASS" "$ci_dir/$need.result"; then
+      echo "not run, $need failed" > "$log"
+      record "$name" FAIL 0 "not run, $need failed"
+      return
+    fi
+  done
+
+  local start=$SECONDS
+  if problem=$(cannot_start "$@"); then
+    echo "$problem" > "$log"
+    record "$name" FAIL 0 "$problem"
+    return
+  fi
+  "$@" > "$log" 2>&1
+  status=$?
+
+  if [ "$kind" = bad ]; then
+    if [ $status -ne 0 ]; then status=0; else status=1; fi
+  fi
+  if [ $status -eq 0 ]; then
+    record "$name" PASS $((SECONDS - start))
   else
-    echo "FAIL  $name"
-    failed=$((failed + 1))
-    failed_steps+=("$name")
+    record "$name" FAIL $((SECONDS - start))
   fi
 }
 
-expect_failure() {
-  ! "$@"
+record() {
+  local name=$1 result=$2 seconds=$3 note=${4:-}
+  echo "$result $(minutes "$seconds") $note" > "$ci_dir/$name.result.new"
+  mv "$ci_dir/$name.result.new" "$ci_dir/$name.result"
+  printf '%-4s  %-26s %5s min, done at %s min  %s\n' "$result" "$name" "$(minutes "$seconds")" \
+    "$(minutes "$SECONDS")" "$note"
 }
 
-signoff_step() {
-  local out=$1
+minutes() {
+  echo "$(($1 / 60)).$(($1 % 60 * 10 / 60))"
+}
+
+# A make goal must have a rule, and every NAME=PATH argument must name a
+# file, or a bad case would pass on a missing input. In a dry run the build
+# folder is empty, so its files are not asked for.
+cannot_start() {
+  local target="" argument path
+  case $1 in
+    make) target=$2 ;;
+    side_make) target=$3 ;;
+  esac
+  if [ -n "$target" ] && ! has_target "$target"; then
+    echo "cannot start: no make target $target"
+    return 0
+  fi
+  for argument in "$@"; do
+    [[ $argument =~ ^[A-Z_]+=(.*/.*)$ ]] || continue
+    path=${BASH_REMATCH[1]}
+    [[ -n $dry && $path == build/* ]] && continue
+    [ -e "$path" ] || { echo "cannot start: no file $path"; return 0; }
+  done
+  return 1
+}
+
+has_target() {
+  command make -pq FORCE 2> /dev/null | awk -v target="$1:" '
+    index($0, target) == 1 { found = 1; if (length($0) > length(target)) usable = 1; next }
+    found && /^#  recipe to execute/ { usable = 1 }
+    found && /^$/ { found = 0 }
+    END { exit !usable }'
+}
+
+# Dry run
+# CI_DRY=1 replaces make, signoff and env by a short wait, so that the
+# runner's order, waits and sign-off slots can be watched in seconds. The
+# steps named in CI_DRY_FAIL then fail, a bad case by letting its bad input
+# through. The step's kind and name come from run_step.
+dry_command() {
+  echo "$*"
+  sleep $((RANDOM % 3 + 1))
+  if [[ " ${CI_DRY_FAIL:-} " == *" $name "* ]]; then
+    [ "$kind" = bad ]
+  else
+    [ "$kind" = pass ]
+  fi
+}
+
+if [ -n "$dry" ]; then
+  make() { dry_command make "$@"; }
+  signoff() { dry_command signoff "$@"; }
+  env() { dry_command env "$@"; }
+fi
+
+# Sign-off runs
+# Two at most run at once, because the routing check alone takes many GB.
+signoff_run() {
+  local out=$1 slot status
   shift
-  signoff run signoff/flm.toml -j "$threads" --out "build/signoff/$out" "$@" > "build/signoff-$out.log" 2>&1
-  local status=$?
-  tail -25 "build/signoff-$out.log"
-  return $status
+  while true; do
+    for slot in 1 2; do
+      if mkdir "$ci_dir/signoff_slot$slot" 2> /dev/null; then
+        signoff run signoff/flm.toml -j "$signoff_jobs" --out "build/signoff/$out" "$@"
+        status=$?
+        rmdir "$ci_dir/signoff_slot$slot"
+        return $status
+      fi
+    done
+    sleep 10
+  done
 }
 
-mkdir -p build
+# Make beside the flow
+# Make re-signs every stage on its way to a goal, and flow/signature.sh
+# writes one fixed temporary file a stage, so two such calls at once can
+# clash and rerun the flow. A goal that runs beside the flow therefore takes
+# the stages already built in this run as they are (-o), and only the flow's
+# own steps below use plain make.
+side_make() {
+  local count=$1 target=$2 file stages=()
+  shift 2
+  for file in build/flm/synth.v build/flm/*.odb build/flm/*.gds; do
+    [ -e "$file" ] && stages+=(-o "$file")
+  done
+  make "${stages[@]}" "$target" THREADS="$count" "$@"
+}
 
-step function signoff_step ci-function --only lock,design,bench,coverage,mutants,faults
-step synthesis make synth THREADS="$threads"
-step placement make place THREADS="$threads"
-step equivalence make equiv THREADS="$threads"
-step early_signoff signoff_step ci-early --early build/flm/3_place.def
-step macros_grid signoff_step ci-layout -D stage=3_place --only macros,grid
-step routed_layout make final THREADS="$threads"
-step routed_signoff signoff_step ci-routed --only routing,slack
-step final_equivalence make equiv_final THREADS="$threads"
-step target_checks make targets THREADS="$threads"
-step floorplan_check make check_floorplan THREADS="$threads"
-step floorplan_check_bad_case expect_failure env CHECK_SETUP=tests/cases/floorplan_top_layer_m8.tcl \
-  CHECK_DEF=build/flm/3_place.def openroad -threads "$threads" -exit -no_init flow/check_floorplan.tcl
-step closure_report make closure_report THREADS="$threads"
-step closure_report_bad_case expect_failure make closure_report THREADS="$threads" \
+echo "ci: flow at $threads threads, sign-off at $signoff_jobs jobs, other steps at $side_threads threads${dry:+, dry run}"
+
+# Function, proofs and flow from the start
+step function - signoff_run ci-function --only lock,design,bench,coverage,mutants,faults
+step counter_proof - side_make "$side_threads" prove_counters
+bad_case counter_proof_bad_case counter_proof side_make "$side_threads" prove_counters \
+  CASE=tests/cases/formal_counters_broken_carry.patch
+step mutant17_proof - side_make "$side_threads" prove_mutant17
+bad_case mutant17_proof_bad_case mutant17_proof side_make "$side_threads" prove_mutant17 \
+  CASE=tests/mutant17/reordered_enable.patch
+step synthesis - make synth THREADS="$threads"
+step equivalence synthesis side_make "$side_threads" equiv
+
+# Placed layout
+step placement synthesis make place THREADS="$threads"
+step early_signoff placement signoff_run ci-early --early build/flm/3_place.def
+step macros_grid placement signoff_run ci-layout -D stage=3_place --only macros,grid
+step floorplan_check placement side_make 1 check_floorplan
+bad_case floorplan_check_bad_case floorplan_check env CHECK_SETUP=tests/cases/floorplan_top_layer_m8.tcl \
+  CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
+bad_case floorplan_spare_bad_case floorplan_check env CHECK_SETUP=tests/cases/floorplan_spare_group_removed.tcl \
+  CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
+
+# Routed layout and its GDS, which the views copy
+step routed_layout placement make gds THREADS="$threads"
+step routed_signoff routed_layout signoff_run ci-routed --only routing,slack
+step final_equivalence routed_layout side_make "$side_threads" equiv_final
+step target_checks routed_layout side_make "$side_threads" targets
+step closure_report routed_layout side_make "$side_threads" closure_report
+bad_case closure_report_bad_case closure_report side_make "$side_threads" closure_report \
   CASE=tests/cases/closure_report_hold_subset.tcl
-step views make views THREADS="$threads"
-step view_checks make check_views THREADS="$threads"
-step view_sdc_bad_case expect_failure make check_handoff_sdc THREADS="$threads" \
+step revision_check routed_layout side_make "$side_threads" check_revision
+bad_case revision_check_bad_case revision_check side_make "$side_threads" check_revision \
+  CASE=tests/cases/revision_bit_rewired.tcl
+
+# Hand-off views
+# The bad cases write over the func_ss logs of the view checks, so they
+# follow those checks.
+step views routed_layout make views THREADS="$threads"
+step view_checks views side_make "$side_threads" check_views
+bad_case view_sdc_bad_case view_checks side_make "$side_threads" check_handoff_sdc \
   CASE=tests/cases/views_sdc_shifted_budget.py
-step view_model_bad_case expect_failure make check_models THREADS="$threads" \
+bad_case view_model_bad_case view_checks side_make "$side_threads" check_models \
   CASE=tests/cases/views_model_shifted_arc.py
-step view_abstract_bad_case expect_failure make check_abstract THREADS="$threads" \
+bad_case view_abstract_bad_case view_checks side_make "$side_threads" check_abstract \
   CASE=tests/cases/views_abstract_moved_pin.py
 
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failed_steps[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+wait
+
+# Summary
+echo
+passed=0
+failed=()
+for name in "${steps[@]}"; do
+  [ -e "$ci_dir/$name.result" ] || echo "FAIL 0 no result" > "$ci_dir/$name.result"
+  read -r result duration note < "$ci_dir/$name.result"
+  printf '%-4s  %-26s %5s min  %s\n' "$result" "$name" "$duration" "$note"
+  if [ "$result" = PASS ]; then passed=$((passed + 1)); else failed+=("$name"); fi
+done
+for name in "${failed[@]}"; do
+  echo
+  echo "--- $name, last lines of $ci_dir/$name.log"
+  tail -25 "$ci_dir/$name.log"
+done
+echo "ci: $passed passed, ${#failed[@]} failed"
+[ ${#failed[@]} -eq 0 ]
