@@ -12,6 +12,9 @@ THREADS  ?= 4
 # Settings of the router for the model writer
 VIEWS_HOOK ?= tools/views_timing.tcl
 
+# The router's repair of the routed layout
+ROUTE_REPAIR_HOOK ?= tools/route_repair.tcl
+
 # Synthesis
 $(BUILD)/synth.sig: $(BUILD)/kit.sig $(RTL_FILES) constraints/flm_func.sdc constraints/flm_common.sdc \
 		$(SDC_HELPER) tools/synth.tcl FORCE | $(BUILD)
