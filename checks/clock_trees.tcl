@@ -36,10 +36,14 @@ foreach sdc $sdc_files {
 
 # Sinks
 # Register clock pins and the macros' clock pins. Clock gates and muxes are
-# part of the trees, not sinks.
+# part of the trees, not sinks. Spare flip-flops keep their clock pins on
+# their group's tie cell until a fix uses them, so they are left out.
 set block_db [ord::get_db_block]
 set sinks {}
 foreach inst [$block_db getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    continue
+  }
   set master [$inst getMaster]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]

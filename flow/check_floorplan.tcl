@@ -14,6 +14,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(CHECK_DEF)
 
+# Bad inputs edit the layout here.
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
 set tech [ord::get_db_tech]
 set block_db [ord::get_db_block]
 set dbu [expr {double([$block_db getDefUnits])}]
@@ -53,6 +58,7 @@ result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
 # Utilization
 # It is judged where the standard cells are not placed yet, which is the
 # floorplan database. Taps came after the outline was sized and are left out.
+# The spares are placed in the floorplan and count as cells.
 set cell_area 0.0
 set macro_area 0.0
 set placed_cells 0
@@ -65,7 +71,7 @@ foreach inst [$block_db getInsts] {
     lappend macros $inst
   } elseif {[$master getType] ne "CORE_WELLTAP" && [$master getType] ne "ENDCAP_PRE"} {
     set cell_area [expr {$cell_area + $area}]
-    if {[$inst isPlaced]} {
+    if {[$inst isPlaced] && ![string match ${spare_prefix}_* [$inst getName]]} {
       incr placed_cells
     }
   }
@@ -247,19 +253,286 @@ dict for {layer unused} $pin_layers {
     lappend high_pins $layer
   }
 }
+
+# Signal wires are counted in the routing statements of the DEF's NETS
+# section, because the database's Tcl interface does not list a wire's shapes.
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > $limit_level} {
+    lappend high_layers [$layer getName]
+  }
+}
 set high_wires 0
-foreach net [$block_db getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+set in_nets 0
+set channel [open $::env(CHECK_DEF)]
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+    if {$layer in $high_layers} {
       incr high_wires
     }
   }
 }
+close $channel
 result [expr {[llength $high_pins] == 0 && $high_wires == 0}] \
-  "pins on [join [dict keys $pin_layers] { }], $high_wires signal wire shapes above M7"
+  "pins on [join [dict keys $pin_layers] { }], $high_wires signal wire segments above M7"
+
+# Spares
+# Cells are named <prefix>_<group>_<kind>_<n>. Each group must hold what
+# the settings list, fixed in place, and the groups must run from 0 up
+# with at least one for each grid point.
+set wanted {}
+foreach {kind master count} $spare_cells {
+  dict set wanted $kind [list $master $count]
+}
+set group_cells {}
+set bad_spares {}
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {![string match ${spare_prefix}_* $name]} {
+    continue
+  }
+  if {![regexp "^${spare_prefix}_(\\d+)_(\\w+)_\\d+\$" $name -> group kind] || ![dict exists $wanted $kind]} {
+    lappend bad_spares "$name is of no spare kind"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [lindex [dict get $wanted $kind] 0]} {
+    lappend bad_spares "$name is $master"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend bad_spares "$name is [$inst getPlacementStatus], not fixed"
+  }
+  dict lappend group_cells $group $inst
+}
+set group_count [dict size $group_cells]
+set grid_groups [expr {$spare_columns * $spare_rows}]
+set spare_total 0
+set missing {}
+set last [expr {$group_count ? [tcl::mathfunc::max {*}[dict keys $group_cells]] : -1}]
+for {set group 0} {$group <= max($last, $grid_groups - 1)} {incr group} {
+  if {![dict exists $group_cells $group]} {
+    lappend missing $group
+    continue
+  }
+  set counts {}
+  foreach inst [dict get $group_cells $group] {
+    regexp "^${spare_prefix}_\\d+_(\\w+)_\\d+\$" [$inst getName] -> kind
+    dict incr counts $kind
+  }
+  dict for {kind spec} $wanted {
+    set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$found != [lindex $spec 1]} {
+      lappend bad_spares "group $group has $found $kind, not [lindex $spec 1]"
+    }
+  }
+  incr spare_total [llength [dict get $group_cells $group]]
+}
+set group_size [tcl::mathop::+ {*}[lmap {kind master count} $spare_cells { set count }]]
+if {[llength $missing]} {
+  set bad_spares [linsert $bad_spares 0 "groups [join [lrange $missing 0 19] { }] missing"]
+}
+result [expr {[llength $bad_spares] == 0}] \
+  "$group_count spare groups of $group_size cells ($grid_groups or more wanted), $spare_total cells [join [lrange $bad_spares 0 9] {; }]"
+
+# Each group's inputs hang on its own tie cell and its outputs are open, so
+# its flip-flops are on no clock tree and in no scan chain.
+set wiring {}
+dict for {group insts} $group_cells {
+  set tie_name ${spare_prefix}_${group}_low
+  set tie_net [$block_db findNet $tie_name]
+  if {$tie_net eq "NULL"} {
+    lappend wiring "no net $tie_name"
+    continue
+  }
+  foreach inst $insts {
+    set is_tie [string match TIE* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm getIoType] eq "INPUT" || $is_tie} {
+        if {$net eq "NULL" || [$net getName] ne $tie_name} {
+          lappend wiring "$pin is off $tie_name"
+        }
+      } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        lappend wiring "$pin drives [$net getName]"
+      }
+    }
+  }
+  foreach iterm [$tie_net getITerms] {
+    if {[lsearch -exact $insts [$iterm getInst]] < 0} {
+      lappend wiring "$tie_name reaches [[$iterm getInst] getName]"
+    }
+  }
+}
+result [expr {[llength $wiring] == 0}] \
+  "spare inputs on their group's tie cell, outputs open [join [lrange $wiring 0 9] {; }]"
+
+# Places as the floorplan fixed them. The floorplan DEF sits beside the
+# layout under check.
+set floorplan_def [file join [file dirname $::env(CHECK_DEF)] 2_floorplan.def]
+if {[file normalize $floorplan_def] ne [file normalize $::env(CHECK_DEF)]} {
+  set moved {}
+  if {![file exists $floorplan_def]} {
+    lappend moved "no floorplan $floorplan_def to compare with"
+  } else {
+    set channel [open $floorplan_def]
+    set text [read $channel]
+    close $channel
+    set def_orient {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90}
+    set pattern "(?n)^\\s*-\\s+(${spare_prefix}_\\S+)\\s+\\S+\\s+\\+\\s+FIXED\\s+\\(\\s*(-?\\d+)\\s+(-?\\d+)\\s*\\)\\s+(\\S+)"
+    set compared 0
+    foreach {match name x y orient} [regexp -all -inline $pattern $text] {
+      incr compared
+      set inst [$block_db findInst $name]
+      if {$inst eq "NULL"} {
+        lappend moved "$name is gone"
+        continue
+      }
+      lassign [$inst getLocation] now_x now_y
+      if {$now_x != $x || $now_y != $y || [$inst getOrient] ne [dict get $def_orient $orient]} {
+        lappend moved [format "%s moved from (%.3f %.3f) %s" $name [microns $x] [microns $y] $orient]
+      }
+    }
+    if {$compared != $spare_total} {
+      lappend moved "the floorplan has $compared spare cells"
+    }
+  }
+  result [expr {[llength $moved] == 0}] "spares where the floorplan fixed them [join [lrange $moved 0 9] {; }]"
+}
+
+# Reach
+# The distance from a row point to a group is Euclidean, to the centre of
+# the group's cells. Along one row edge the squared distance to the nearest
+# group is x^2 plus the lower envelope of one line per group, so its
+# largest value lies at a span end or at a corner of that envelope. Both
+# edges of every row are measured, so inside a row the figure can be short
+# by at most half a row height.
+set centres {}
+dict for {group insts} $group_cells {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [box_of $inst] x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  lappend centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+set edge_spans {}
+foreach row $rows {
+  lassign $row x0 y0 x1 y1
+  dict lappend edge_spans [format %.3f $y0] [list $x0 $x1]
+  dict lappend edge_spans [format %.3f $y1] [list $x0 $x1]
+}
+
+proc lower_envelope {lines} {
+  set hull {}
+  foreach line [lsort -real -decreasing -index 0 $lines] {
+    lassign $line m3 c3
+    if {[llength $hull] && [lindex $hull end 0] == $m3} {
+      if {[lindex $hull end 1] <= $c3} {
+        continue
+      }
+      set hull [lrange $hull 0 end-1]
+    }
+    while {[llength $hull] >= 2} {
+      lassign [lindex $hull end-1] m1 c1
+      lassign [lindex $hull end] m2 c2
+      if {($c3 - $c1) * ($m1 - $m2) > ($c2 - $c1) * ($m1 - $m3)} {
+        break
+      }
+      set hull [lrange $hull 0 end-1]
+    }
+    lappend hull $line
+  }
+  return $hull
+}
+
+set worst {0 0 -1}
+if {[llength $centres]} {
+  dict for {y spans} $edge_spans {
+    set lines [lmap centre $centres {
+      lassign $centre gx gy
+      list [expr {-2.0 * $gx}] [expr {$gx * $gx + ($y - $gy) * ($y - $gy)}]
+    }]
+    set hull [lower_envelope $lines]
+    set corners {}
+    foreach first [lrange $hull 0 end-1] second [lrange $hull 1 end] {
+      lappend corners [expr {([lindex $second 1] - [lindex $first 1]) / ([lindex $first 0] - [lindex $second 0])}]
+    }
+    foreach span $spans {
+      lassign $span a b
+      set from -inf
+      foreach line $hull to [concat $corners inf] {
+        set lo [expr {max($a, $from)}]
+        set hi [expr {min($b, $to)}]
+        set from $to
+        if {$lo > $hi} {
+          continue
+        }
+        lassign $line m c
+        foreach x [list $lo $hi] {
+          set distance [expr {sqrt(max(0.0, $x * $x + $m * $x + $c))}]
+          if {$distance > [lindex $worst 2]} {
+            set worst [list $x $y $distance]
+          }
+        }
+      }
+    }
+  }
+}
+lassign $worst worst_x worst_y worst_distance
+result [expr {[llength $centres] && $worst_distance <= $spare_reach}] \
+  [format "farthest row point (%.2f %.2f) is %.2f um from a spare group (%.1f at most)" $worst_x $worst_y $worst_distance $spare_reach]
+
+# Revision tie cells
+# Each bit of the ID register's revision has a TIEHI and a TIELO cell from
+# synthesis. One of them drives the bit and the other stays open for a
+# metal-only change.
+set revision {}
+foreach inst [$block_db getInsts] {
+  if {[regexp {^u_stats\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} {
+    dict set revision $bit $side $inst
+  }
+}
+set revision_faults {}
+set revision_cells 0
+for {set bit 0} {$bit < 8} {incr bit} {
+  set drivers 0
+  foreach side {high low} master {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R} {
+    if {![dict exists $revision $bit $side]} {
+      lappend revision_faults "bit $bit has no $side cell"
+      continue
+    }
+    set inst [dict get $revision $bit $side]
+    incr revision_cells
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend revision_faults "[$inst getName] is [[$inst getMaster] getName]"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        incr drivers
+      }
+    }
+  }
+  if {$drivers != 1} {
+    lappend revision_faults "bit $bit is driven by $drivers of its tie cells"
+  }
+}
+result [expr {$revision_cells == 16 && [llength $revision_faults] == 0}] \
+  "$revision_cells revision tie cells, one driving each bit [join [lrange $revision_faults 0 9] {; }]"
 
 puts "floorplan check: $failures failed"
 if {$failures > 0} {

@@ -10,13 +10,14 @@ MODE_SDC := $(FLOW_SDC) constraints/flm_shift.sdc
 FLOW_ENV = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
 KLAYOUT ?= klayout
 
-.PHONY: floorplan place scan cts route final gds layout_picture final_picture check_floorplan feed_points
+.PHONY: floorplan place scan cts route route_repair final gds layout_picture final_picture check_floorplan feed_points
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 scan: $(BUILD_DIR)/3_scan.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+route_repair: $(BUILD_DIR)/5_repair.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 layout_picture: $(BUILD_DIR)/3_place.png
@@ -27,7 +28,7 @@ final_picture: $(BUILD_DIR)/6_final.png
 # signature, and the scan reports that the clock and final stages read
 # come with the scan database, from the same run.
 $(BUILD_DIR)/2_floorplan.sig: $(BUILD)/synth.sig $(FLOW_SETUP) $(FLOW_SDC) flow/flm/floorplan.tcl \
-		flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl FORCE
+		flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
 $(BUILD_DIR)/3_place.sig: $(BUILD_DIR)/2_floorplan.sig $(FLOW_SETUP) $(FLOW_SDC) flow/scripts/place.tcl FORCE
@@ -44,7 +45,11 @@ $(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/4_cts.sig $(FLOW_SETUP) $(MODE_SDC) flow/
 		flow/scripts/report.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
-$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_route.sig $(FLOW_SETUP) $(MODE_SDC) flow/scripts/finish.tcl \
+$(BUILD_DIR)/5_repair.sig: $(BUILD_DIR)/5_route.sig $(FLOW_SETUP) $(MODE_SDC) flow/scripts/route_repair.tcl \
+		$(ROUTE_REPAIR_HOOK) flow/scripts/report.tcl FORCE
+	$(call sign,THREADS=$(THREADS))
+
+$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_repair.sig $(FLOW_SETUP) $(MODE_SDC) flow/scripts/finish.tcl \
 		flow/scripts/report.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
@@ -74,7 +79,11 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sig $(BUILD_DIR)/4_cts.odb
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/route.tcl > $(BUILD_DIR)/5_route.log 2>&1 \
 		|| { tail -40 $(BUILD_DIR)/5_route.log; rm -f $@; exit 1; }
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.sig $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_repair.odb: $(BUILD_DIR)/5_repair.sig $(BUILD_DIR)/5_route.odb
+	$(FLOW_ENV) ROUTE_REPAIR_HOOK=$(ROUTE_REPAIR_HOOK) $(PNR) -threads $(THREADS) -exit flow/scripts/route_repair.tcl > $(BUILD_DIR)/5_repair.log 2>&1 \
+		|| { tail -40 $(BUILD_DIR)/5_repair.log; rm -f $@; exit 1; }
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.sig $(BUILD_DIR)/5_repair.odb
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/finish.tcl > $(BUILD_DIR)/6_final.log 2>&1 \
 		|| { tail -40 $(BUILD_DIR)/6_final.log; rm -f $@; exit 1; }
 
@@ -90,9 +99,19 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
 		$(OPENROAD) -threads $(THREADS) -exit flow/scripts/picture.tcl > $(BUILD_DIR)/$*_picture.log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/$*_picture.log; exit 1; }
 
-check_floorplan: $(BUILD_DIR)/3_place.odb
+# The final layout is checked too, where the spares must still stand as the
+# floorplan fixed them.
+check_floorplan: $(BUILD_DIR)/6_final.odb
 	CHECK_DEF=$(BUILD_DIR)/2_floorplan.def $(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_floorplan.tcl
 	CHECK_DEF=$(BUILD_DIR)/3_place.def $(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_floorplan.tcl
+	CHECK_DEF=$(BUILD_DIR)/6_final.def $(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_floorplan.tcl
+
+# Revision field of the final layout. CASE=FILE edits the layout first
+# (tests/cases/revision_*.tcl), which must fail.
+.PHONY: check_revision
+check_revision: $(BUILD_DIR)/6_final.odb
+	CHECK_DEF=$(BUILD_DIR)/6_final.def $(if $(CASE),CHECK_CASE=$(CASE)) \
+		$(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_revision.tcl
 
 # The drop analysis's feed points, printed as the [power] table of the
 # sign-off configuration

@@ -39,9 +39,13 @@ foreach corner $corners {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_SL}
 
 # The kit's delay cells fall under the *xp* pattern above, and only hold
-# repair gets them back. One of them delays as much as three or four small
-# buffers, which keeps the count of hold cells down.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# repair gets them back, the two slowest of them, which keeps the count of
+# hold cells down. Hold repair may not use the small buffers below.
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffers_barred {}
+foreach vt {R L SL} {
+  lappend hold_buffers_barred BUFx2_ASAP7_75t_$vt BUFx3_ASAP7_75t_$vt BUFx4_ASAP7_75t_$vt BUFx4f_ASAP7_75t_$vt
+}
 
 # Floorplan
 set site asap7sc7p5t
@@ -77,8 +81,43 @@ set top_signal_layer M7
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Spares
+# Groups stand on a grid of columns and rows over the core, and more go
+# wherever a row is still over spare_reach (um) from every group. Each
+# group holds the cells below, all RVT for their leakage, with every input
+# on the group's own TIELO. The kit has no 2:1 mux, so an AOI22 with an
+# inverter stands in.
+set spare_prefix spare
+set spare_columns 9
+set spare_rows 6
+set spare_reach 50.0
+set spare_cells {
+  tielo TIELOx1_ASAP7_75t_R  1
+  nand2 NAND2x1_ASAP7_75t_R  3
+  nor2  NOR2x1_ASAP7_75t_R   3
+  inv   INVx1_ASAP7_75t_R    2
+  invx2 INVx2_ASAP7_75t_R    1
+  buf   BUFx2_ASAP7_75t_R    1
+  aoi21 AOI21x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R  1
+  aoi22 AOI22x1_ASAP7_75t_R  1
+  oai22 OAI22x1_ASAP7_75t_R  1
+  xor2  XOR2x1_ASAP7_75t_R   1
+  dff   DFFHQNx1_ASAP7_75t_R 2
+}
+
 # Scan
 set scan_keep_plain {*stage1_q*}
 
 # Placement
 set place_density 0.70
+
+# Hold margins (ps)
+# The final margin is kept on extracted wires after routing, where sign-off
+# measures it. The clock stage repairs only the misses that its estimated
+# wires make certain, since in release 1.0 it gave hold cells to pins that
+# met hold on extracted wires (run record 8), and the global routes aim at
+# half the margin.
+set hold_margin_clock -10
+set hold_margin_global 5
+set hold_margin_routed 10

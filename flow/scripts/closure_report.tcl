@@ -270,6 +270,7 @@ proc worst_paths {scene min_max} {
 # The first matching rule names a cell's origin. Cells that no step of the
 # layout flow added keep their synthesized names.
 set origins [list \
+  "spares"            [list name ${spare_prefix}_*] \
   "hold cells"        [list name $hold_pattern] \
   "clock tree"        {name clkbuf*} \
   "scan stage"        {name scan_en_buf* scan_in_gate* scan_in_delay* scan_out_gate*} \
@@ -324,25 +325,30 @@ proc print_origins {} {
   dict for {origin rule} $origins {
     set count [expr {[dict exists $counts $origin] ? [dict get $counts $origin] : 0}]
     say [format "%-18s %7d" $origin $count]
-    if {$origin ni {"taps and fill" macros}} {
+    if {$origin ni {spares "taps and fill" macros}} {
       incr cells $count
     }
   }
+  set spares [expr {[dict exists $counts spares] ? [dict get $counts spares] : 0}]
   say [format "%-18s %7d" "standard cells" $cells]
+  say [format "%-18s %7d" "with spares" [expr {$cells + $spares}]]
 
   # Standard cells must match the final stage's count, which leaves out
-  # taps, fill and macros the same way.
+  # spares, taps, fill and macros the same way, and the spares its own.
   if {![file exists $flow_report]} {
     fail "no final stage report $flow_report"
   }
   set channel [open $flow_report]
   set text [read $channel]
   close $channel
-  if {![regexp {(?n)^cells (\d+),} $text -> recorded]} {
-    fail "no cell count in $flow_report"
+  if {![regexp {(?n)^cells (\d+), spares (\d+),} $text -> recorded recorded_spares]} {
+    fail "no cell and spare counts in $flow_report"
   }
   if {$recorded != $cells} {
     fail "origins add up to $cells standard cells, the final stage recorded $recorded"
+  }
+  if {$recorded_spares != $spares} {
+    fail "$spares spares found, the final stage recorded $recorded_spares"
   }
 }
 

@@ -17,16 +17,10 @@ source flow/scripts/scan_reorder.tcl
 read_modes {estimate_parasitics -placement}
 
 # Repair
-# Setup and hold are repaired in both modes at once. Hold keeps a margin
-# for the difference between estimated and extracted wires. The fakeram
-# inputs need about 50 ps of hold at every corner, which their Liberty
-# already asks for.
-set hold_margin 10
+# Setup and hold are repaired in both modes at once.
 repair_design
 repair_timing -setup
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold $hold_margin_clock
 detailed_placement
 check_placement
 

@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/report.tcl
-load_design 5_route
+load_design 5_repair
 
 # Fill
 # Decap and filler cells carry the rails and no signal pins, so they go in

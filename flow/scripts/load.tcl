@@ -49,3 +49,15 @@ proc read_modes {parasitics} {
   set_propagated_clock [all_clocks]
   set_mode func
 }
+
+# Hold repair on estimated wires
+# The small buffers are barred while hold is repaired, since the repair
+# otherwise strings several of them where one delay cell serves.
+proc repair_hold {margin} {
+  global hold_cells hold_buffers_barred dont_use_cells
+  unset_dont_use $hold_cells
+  set_dont_use $hold_buffers_barred
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $hold_buffers_barred
+  set_dont_use $dont_use_cells
+}

@@ -44,9 +44,12 @@ proc report_stage {stage} {
 }
 
 # Cell counts
-# Fill, decaps and taps carry no logic and are left out of the shares.
+# Fill, decaps and taps carry no logic and are left out of the shares. The
+# spares are counted apart, and the cell figure is the logic without them.
 proc cell_counts {} {
+  global spare_prefix
   set cells 0
+  set spares 0
   set slvt 0
   set hold 0
   set clock 0
@@ -54,6 +57,10 @@ proc cell_counts {} {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [regexp {^(DECAP|FILLER|TAPCELL)} $name]} {
+      continue
+    }
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+      incr spares
       continue
     }
     incr cells
@@ -67,7 +74,7 @@ proc cell_counts {} {
       incr clock
     }
   }
-  list "cells $cells, SLVT $slvt ([format %.1f [expr {100.0 * $slvt / $cells}]]%), hold buffers $hold, clock buffers $clock"
+  list "cells $cells, spares $spares, SLVT $slvt ([format %.1f [expr {100.0 * $slvt / $cells}]]%), hold buffers $hold, clock buffers $clock"
 }
 
 # Clock arrival at one pin, early and late, on the rising edge of a clock

@@ -23,15 +23,12 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 # Repair on global routes
 estimate_parasitics -global_routing
 repair_design
-# Setup keeps a margin because detailed routing took 9 ps from the
-# evt_ready paths, whose port buffer leaves them little to spare.
-repair_timing -setup -setup_margin 15
-# Hold keeps the clock stage's margin, because the shift clock's long
-# feeds to the clock muxes moved by 8 ps from these wires to the extracted
-# ones and left register port inputs 3 ps short in shift at 5 ps.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10
-set_dont_use $hold_cells
+# Setup is repaired here to the release's 40 ps at SS and 5 ps more, so that
+# the hold repair that follows sees the paths as they will stay. Repaired
+# on extracted wires after routing instead, the evt_ready paths took 970
+# more hold cells.
+repair_timing -setup -setup_margin 45
+repair_hold $hold_margin_global
 detailed_placement
 check_placement
 global_route -start_incremental
