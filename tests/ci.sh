@@ -183,23 +183,31 @@ step equivalence synthesis side_make "$side_threads" equiv
 step placement synthesis make place THREADS="$threads"
 step early_signoff placement signoff_run ci-early --early build/flm/3_place.def
 step macros_grid placement signoff_run ci-layout -D stage=3_place --only macros,grid
-step floorplan_check placement side_make 1 check_floorplan
-bad_case floorplan_check_bad_case floorplan_check env CHECK_SETUP=tests/cases/floorplan_top_layer_m8.tcl \
-  CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
-bad_case floorplan_spare_bad_case floorplan_check env CHECK_SETUP=tests/cases/floorplan_spare_group_removed.tcl \
-  CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
 
 # Routed layout and its GDS, which the views copy
 step routed_layout placement make gds THREADS="$threads"
 step routed_signoff routed_layout signoff_run ci-routed --only routing,slack
 step final_equivalence routed_layout side_make "$side_threads" equiv_final
 step target_checks routed_layout side_make "$side_threads" targets
+step floorplan_check routed_layout side_make 1 check_floorplan
+bad_case floorplan_check_bad_case floorplan_check env CHECK_SETUP=tests/cases/floorplan_top_layer_m8.tcl \
+  CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
+bad_case floorplan_spare_bad_case floorplan_check env CHECK_CASE=tests/cases/floorplan_spare_group_removed.tcl \
+  CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
 step closure_report routed_layout side_make "$side_threads" closure_report
 bad_case closure_report_bad_case closure_report side_make "$side_threads" closure_report \
   CASE=tests/cases/closure_report_hold_subset.tcl
 step revision_check routed_layout side_make "$side_threads" check_revision
 bad_case revision_check_bad_case revision_check side_make "$side_threads" check_revision \
   CASE=tests/cases/revision_bit_rewired.tcl
+
+# Metal-only trial on a copy of the routed layout: revision bit 1 and one
+# spare buffer rewired. Its sign-off run (frozen, routing) takes 12 minutes
+# and runs by hand (make metal_trial_signoff).
+step metal_trial routed_layout side_make "$side_threads" metal_trial
+step metal_trial_revision metal_trial side_make 1 metal_trial_revision
+bad_case metal_trial_revision_bad_case metal_trial side_make 1 check_revision BUILD_DIR=build/flm_metal \
+  -o build/flm_metal/6_final.odb
 
 # Hand-off views
 # The bad cases write over the func_ss logs of the view checks, so they
