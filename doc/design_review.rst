@@ -331,3 +331,41 @@ it over, found the cases below. None of them failed the sign-off command.
      - minor
      - The hand-off SDC writer lists those lines sorted by macro (7423120).
      - sign-off ``rebuilt`` in the release build, run record 11
+   * - R1
+     - The 1.0 layout has no spare cells, so a fix after tape-out would have to change every
+       layer.
+     - serious
+     - 54 fixed groups of 18 spare cells each (NAND2, NOR2, inverters, a buffer, AOI21,
+       OAI21, AOI22, OAI22, XOR2, two flip-flops and their tie cell), no row point farther
+       than 32.4 um from a group. The gates are dont_touch and stay out of scan and the trees.
+     - ``make check_floorplan`` (bad case: a group removed), run record 12
+   * - R2
+     - The ID register's revision was fixed in the base layers, so a metal-only revision
+       would still read 0x01.
+     - moderate
+     - Each revision bit has its own TIEHI and TIELO cell, both kept, and is wired to one in
+       metal (RTL change after freeze for this finding).
+     - ``make check_revision`` (bad case: a bit rewired), ``make metal_trial``, run record 13
+   * - R3
+     - Hold cells went to pins that met hold on extracted wires (run record 8), and the
+       regfile write clocks came after the registers that write them.
+     - moderate
+     - Hold repair before routing only where the miss is certain, the margin kept on
+       extracted wires after routing, only the slowest delay cells. The write clocks one
+       level up broke the clock skew limits and were taken out. The hold cell count rose
+       from 5,116 to 5,524, and the target of 3,800 is not met.
+     - ``make closure_report``, run record 12 (open)
+   * - R4
+     - Mutant 17 (the core reset held in direction 1's root gate enable) survives the bench,
+       and nothing showed whether it changes an output.
+     - moderate
+     - A miter of the direction-1 scope from reset shows that it does: a MIRROR_STATUS read
+       that races a realignment returns the old ``top`` for one more cycle in the RTL. The
+       bench has no such read (listed in ``tb/README.rst``).
+     - ``make prove_mutant17`` (bad case: a patch that changes nothing)
+   * - R5
+     - No bench run reaches a carry out of bit 31 of the 48-bit counters or EVT_DROPPED.
+     - moderate
+     - SBY proves every counter against a 48-bit model by induction: the carry, the upper
+       bits held on a low-word read, the clears and the wrap at the top.
+     - ``make prove_counters`` (bad case: the carry never reaches the upper bits)

@@ -227,6 +227,15 @@ domain, and the first stages of synchronizers are not scanned. Both ends of ever
 through an AND with ``scan_en``, so ``scan_out`` is 0 in functional mode. The ASAP7 scan flop
 has only an inverted output, so a chain marked as inverting delivers its data inverted.
 
+The constraints hold ``scan_en`` constant in both modes, so no timing run covers a change of it.
+Its tree of about 1,100 buffers is built by location for load and slew, in groups of about 24
+loads, and its branches are not balanced in delay. A change therefore reaches the scan flops and
+clock gates at different times, and we have not measured the spread. Switch ``scan_en`` only
+while the shift clock is stopped, or time the tree with ``scan_en`` free on the released
+parasitics before giving the change part of a 5 ns shift period. For the same reason the block
+does not support launch-on-shift patterns at speed, which would need ``scan_en`` to settle
+everywhere within one 678 ps core cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 40
@@ -345,6 +354,74 @@ their checks and nominal delays on their clock-to-output arcs, which the chip's 
 cover. A model can't express the resets' bound that ignores clock latency, so it times each
 reset against the clocks of its synchronizers. Path exceptions with ``-through`` or ``-to`` are
 left out of the models, which can only make them tighter.
+
+
+Spare cells
+===========
+
+The block carries 54 groups of 18 spare cells, 972 cells in all, for logic fixes in the metal
+layers alone. Each group fills two neighbouring rows for 3.83 um, and no point of the rows is
+farther than 32.4 um from a group's centre (50 um is the limit). The groups are numbered from 0 in the south-west corner,
+west to east and then north, and a cell is named ``spare_<group>_<kind>_<n>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Kind
+     - Cell (RVT)
+     - Per group
+   * - ``nand2``
+     - NAND2x1
+     - 3
+   * - ``nor2``
+     - NOR2x1
+     - 3
+   * - ``inv``
+     - INVx1
+     - 2
+   * - ``invx2``
+     - INVx2
+     - 1
+   * - ``buf``
+     - BUFx2
+     - 1
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1 each
+   * - ``xor2``
+     - XOR2x1
+     - 1
+   * - ``dff``
+     - DFFHQNx1
+     - 2
+   * - ``tielo``
+     - TIELOx1
+     - 1
+
+Every input of a group sits on the net ``spare_<group>_low``, driven by the group's TIELO, and
+every output is open. To use a gate, take its inputs off that net and wire its output to its
+loads. The flip-flops' clock pins are tied low too, so a flip-flop that a fix uses must be wired
+to a leaf of its domain's clock tree, and its hold and the tree's skew checked again. The kit
+has no 2:1 mux, so one is built from an AOI22 and an inverter. The flow's cell counts and
+the closure report list the spares apart from the logic, and the pattern ``spare_*`` selects them
+all, for example to except them from a comparison with the frozen layout.
+
+
+Revision field
+==============
+
+The low byte of the ID register (0x464C4D01) is the revision, 0x01 in this layout. Each bit
+comes from one of a pair of tie cells, ``u_stats.u_revision.g_bit[i].u_high`` (TIEHIx1) and
+``.u_low`` (TIELOx1), both placed and kept through every layout step. The bit's net runs from
+the one in use to the ID read logic, and the other's output is open. To change a bit in a
+metal-only revision, the loads of the bit's net are moved to the other cell's output, the old
+net's wires are removed and the touched nets routed again. ``make metal_trial`` does this for
+bit 1 on a copy of the routed layout, together with one spare gate, and
+``make check_revision`` reads the field of a layout and compares it with the RTL's value.
 
 
 What the chip must provide

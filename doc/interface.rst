@@ -286,7 +286,7 @@ Global registers
      - ID
      - RO
      - 0x464C4D01
-     -
+     - [31:8] 0x464C4D, [7:0] revision (0x01)
    * - 0x0001
      - PARAMS
      - RO
@@ -312,6 +312,11 @@ Global registers
      - RO
      - 0
      - [15:0] holding register, see counters
+
+The low byte of ID is the silicon revision. Each of its bits is wired in metal to one of two
+tie cells of its own, a TIEHI and a TIELO that both stay in the layout (``u_stats.u_revision``),
+so a later revision that changes only metal layers also changes the value that software reads.
+The first silicon reads 0x01.
 
 Direction registers
 -------------------
@@ -491,6 +496,19 @@ capture is done once the last of them has ended. The fire comes three cycles aft
 flit's last beat, so with flits back to back the next flit has already started, and it counts as
 the first post-trigger flit. With CAP_POST at 0 the trigger flit is the last one written, except
 that a flit already started is finished and written after it.
+
+A stop wins over every other change of the capture state in the same core cycle, but a beat that
+arrives in that cycle is still written. When it is a flit's last beat, the entry at the next
+index to write holds the whole flit, which is not counted either. A trigger fire that
+reaches the capture in that cycle is not taken. TRIG_STATUS shows the fire and the trigger event
+is sent, but CAP_STATUS keeps the trigger index of 0 that the start gave it. A stop during post-trigger returns the capture to idle as well, with the trigger
+index kept and the remaining post-trigger flits not written.
+
+After a stop, CAP_STATUS therefore reads state 0 whether or not the run took a trigger, and a
+trigger index of 0 may be real. Software that needs the trigger flit should read CAP_STATUS before
+it stops the capture. If it first writes 0 to TRIG_CTRL and waits for that acknowledge, no fire is
+still on its way, and a state of 2 or 3 in the read means that the trigger index holds. After any
+stop, the entry at the next index to write should be treated as invalid.
 
 
 Event port

@@ -798,6 +798,80 @@ M7 down the centre strip and across the block to the eight root gates and to the
 read sides in the south band, about 410 um from the pin at the far corners. The receive trees are
 small and local to their slices.
 
+Spare cells
+-----------
+
+A logic fix after tape-out must be possible in the metal layers alone, so the floorplan fixes
+groups of spare cells in the rows before placement, and every later stage leaves them where
+they are. A fix takes its gates from the nearest group. Every point of the rows must lie within
+50 um of a group, measured as a straight line to the centre of the group's cells.
+
+Each group holds 18 cells, about 1% of the logic in all. They are RVT for their low leakage,
+and fill two neighbouring rows for 3.83 um. The kit has no 2:1 mux, so a mux is built from the
+AOI22 and an inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 38
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 3 each
+     - gating and decoding
+   * - ``inv``, ``invx2``
+     - INVx1, INVx2
+     - 2, 1
+     - inversion, a mux select
+   * - ``buf``
+     - BUFx2
+     - 1
+     - a repeater or a delay
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - an enable or a clear
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1 each
+     - a mux, with an inverter
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - a polarity or parity fix
+   * - ``dff``
+     - DFFHQNx1
+     - 2
+     - a pipeline stage
+   * - ``tielo``
+     - TIELOx1
+     - 1
+     - holds every input of the group low
+
+The groups stand on a grid of 9 columns by 6 rows, 54 groups and 972 cells. A grid cell is
+364.82 / 9 = 40.5 um wide and 226.26 / 6 = 37.7 um high, so a row point lies at most half its
+diagonal, 27.7 um, from the grid point. A grid point that falls on a macro or its halo moves to
+the nearest free place in the rows, and the worst row point of the floorplan is 32.4 um from a
+group. A coarser grid would also meet 50 um (6 by 4 leaves 41.5 um at the corners of its
+cells), but we wanted about 1% of the cells as spares and short wires to them. Where a row point is still farther than 48.5 um
+from every group, one more group goes there. The grid above needs none, and a 4 by 3 grid
+needed 16 more. The groups take about 112 um² and raise the floorplan's utilization from 62.0% to
+62.1%.
+
+Every input of a group, the flip-flops' data and clock pins included, is held by the group's
+own TIELO, and every output is open. The gates and tie cells are kept from repair. The
+flip-flops are not, because the tree builder stops at a kept register. Their tied clock keeps
+them off every clock tree, and since they are plain flops added after the scan swap, the
+scan stage never stitches them. The floorplan check counts the groups and their cells and
+measures the largest distance on the floorplan, the placed and the final layout.
+
+The floorplan also keeps the 16 tie cells of the revision field (``u_stats.u_revision``) with
+their nets, for the same kind of metal-only change. Without that, placement's repair folded
+three of the tied bits into their loads and removed their tie cells.
+
 Placement
 ---------
 
