@@ -149,3 +149,25 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 52,989
      - `Release 1.0 <11_release.rst>`_
+   * - 14
+     - 25 layout variants for release 1.1 (1.0 and 1.1 netlists), from the floorplan at 6
+       threads, flow edits not committed until d4d5a71
+     - GDS, own reports; C5 also ``make targets`` and sign-off slack, clocks, electrical,
+       structure, crossings, placement, routing, power
+     - +24 to +58 (flow's report)
+     - 0
+     - +10 to +13 (flow's report)
+     - not read
+     - C5: 0 router, drc not run
+     - C5: 53,275 (sign-off)
+     - `Hold cells, spares and the clock trees of release 1.1 <12_hold_recovery.rst>`_
+   * - 15
+     - metal-only trial on the layout of d4d5a71
+     - trial GDS, sign-off frozen and routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router
+     - n/a
+     - `Metal-only trial on the 1.1 layout <13_metal_trial.rst>`_

@@ -4,16 +4,16 @@ flm,bench_busy_start_ns,11569.1
 flm,bench_core_cycles_per_flit,4
 flm,bench_idle_end_ns,12769.1
 flm,bench_idle_start_ns,12269.1
-flm,cell_area_um2,15536.1
+flm,cell_area_um2,15822.2
 flm,core_area_um2,82557.3
 flm,die_area_um2,85129.7
 flm,excepted_endpoints,418
 flm,exceptions,17
-flm,hold_slack_ns,0.010022
+flm,hold_slack_ns,0.012131
 flm,max_delays_ns,11.728
 flm,period_ns,0.678
-flm,power_mw,231.497
-flm,setup_slack_ns,0.042344
-flm,synth_cells,80297
+flm,power_mw,231.018
+flm,setup_slack_ns,0.061799
+flm,synth_cells,80341
 flm,timed_endpoints,112103
-flm,wire_length_um,1.04944e+06
+flm,wire_length_um,1.07028e+06
