@@ -21,27 +21,26 @@ block's, and a ``[frozen]`` table that starts from the routed 1.1 DEF and keeps
 Results
 -------
 
-The trial ran on the layout of the committed 1.1 flow (the C5 run of run record 12) at 4
-threads.
+The trial ran at 4 threads on the layout of the committed 1.1 flow in the development
+checkout, whose final DEF is byte for byte the one of the release build (run 16).
 
 ======================================  ============================================
 Figure                                  Trial
 ======================================  ============================================
-instances before and after              248,122 and 248,122
+instances before and after              249,088 and 249,088
 cells_added, removed, moved, resized    0, 0, 0, 0 (sign-off ``frozen``)
-nets rerouted                           5 (the bit's two nets, the spare's input,
-                                        output and the net it joins)
-router violations                       0
-edit and routing                        12 s, 58 s for the whole stage
-worst setup, func SS                    +45.5 ps before, +45.7 ps after
+nets_rerouted                           5 (the bit's two nets, the spare's tie net
+                                        and output, and the net that it joins)
+router violations                       0 (the router's count and sign-off's)
+edit and routing                        11.7 s, 55.5 s for the whole stage
+setup slack through the spare, SS       9,353.6 ps before, 9,247.5 ps after
 revision field                          0x03 (``make metal_trial_revision``, against
                                         the patched RTL)
-sign-off ``--only frozen,routing``      frozen pass (196 s), routing pass (668 s):
-                                        0 rule violations, 0 opens in 102,541 signal
-                                        nets, 0 shorts
+sign-off ``--only frozen,routing``      frozen pass (157 s), routing pass (652 s),
+                                        at ``-j 3``
 ======================================  ============================================
 
-The frozen check was seen to fail once: ``make metal_trial
+The frozen check was seen to fail once, on the V1 layout: ``make metal_trial
 CASE=tests/cases/metal_trial_moved_cell.tcl`` also moves the spare buffer by one site, and
 the sign-off run then failed ``frozen`` on ``base_layers`` (cells_moved 1). The revision check
 of the trial layout against the unpatched RTL fails as well (0x03 against 0x01), which CI runs
@@ -52,7 +51,6 @@ What was not checked
 
 The trial's sign-off ran ``frozen`` and ``routing`` only, not slack, antenna, DRC, LVS or the
 equivalence checks. The edit script picks the net with the most setup slack and skips
-synchronizer nets by name, and ``crossings`` was not run on the trial. These figures come from
-the layout that the C5 flow built in the development checkout before the release build; the
-release build of the same commit must give the same layout, but the trial was not repeated on
-it.
+synchronizer nets by name, and ``crossings`` was not run on the trial. An earlier trial on the layout of an
+intermediate flow (V1 in run record 12) gave the same five nets, no violation and passing
+frozen and routing checks.

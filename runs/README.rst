@@ -171,3 +171,13 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router
      - n/a
      - `Metal-only trial on the 1.1 layout <13_metal_trial.rst>`_
+   * - 16
+     - de5f2ae (Release 1.1), clean build at 6 threads; release run on c1b2aff
+     - GDS, views, full sign-off PASS with ``--record``, then ``--release``
+     - +62
+     - 0
+     - +12 (FF, both modes)
+     - not read
+     - 0 router, 0 drc
+     - 53,275
+     - `Release 1.1 <14_release.rst>`_
