@@ -48,29 +48,52 @@ Excerpt of the sign-off command's summary in step 1::
 Figures
 -------
 
-======================================  ==============================================
-Figure                                  1.1 (step 1)              1.0 (run 13)
-======================================  ==============================================
-Setup, func, SS / TT / FF               +61.8 / +143.8 / +179.7   +42.3 / +129.3 / +171.2
-Hold, func and shift, SS / TT / FF      +33.2 / +19.6 / +12.1,    func +31.0 / +18.6 /
-                                        the same in both modes    +10.1, shift +18.1 /
-                                                                  +10.8 / +10.0
-Shift setup at SS                       +2277 ps                  +2282 ps
-Static drop, VDD / VSS                  1.44% / 1.48%             1.50% / 1.62%
-Router violations, drc                  0 and 0 (178 of 888       0 and 0
-                                        windows)
-Power at TT, workload                   231.0 mW                  231.5 mW
-Leakage (Liberty, macros included)      5.18 mW                   not read
-Coverage, lines / branches              98.73% / 97.40%           98.73% / 97.39%
-Mutants, all / control                  29 of 30 / 20 of 20       29 of 30 / 20 of 20
-Faults                                  2 of 2 caught             2 of 2
-Die area                                85,130 um2                85,130 um2
-Cell area                               15,822 um2 + 37,453 um2   15,536 + 37,453 um2
-                                        of macros
-Cells (flow's final report)             97,013 and 972 spares,    96,977, 5,116 hold
-                                        5,524 hold cells, 1,062   cells, 1,328 clock
-                                        clock buffers             buffers
-======================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - 1.1 (step 1)
+     - 1.0 (run 13)
+   * - Setup, func, SS / TT / FF
+     - +61.8 / +143.8 / +179.7 ps
+     - +42.3 / +129.3 / +171.2 ps
+   * - Hold, SS / TT / FF
+     - +33.2 / +19.6 / +12.1 ps, the same in both modes
+     - func +31.0 / +18.6 / +10.1 ps, shift +18.1 / +10.8 / +10.0 ps
+   * - Shift setup at SS
+     - +2277 ps
+     - +2282 ps
+   * - Static drop, VDD / VSS
+     - 1.44% / 1.48%
+     - 1.50% / 1.62%
+   * - Router violations, drc
+     - 0 and 0 (178 of 888 windows)
+     - 0 and 0
+   * - Power at TT, workload
+     - 231.0 mW
+     - 231.5 mW
+   * - Leakage (Liberty, macros included)
+     - 5.18 mW
+     - not read
+   * - Coverage, lines / branches
+     - 98.73% / 97.40%
+     - 98.73% / 97.39%
+   * - Mutants, all / control
+     - 29 of 30 / 20 of 20
+     - 29 of 30 / 20 of 20
+   * - Faults
+     - 2 of 2 caught
+     - 2 of 2 caught
+   * - Die area
+     - 85,130 um2
+     - 85,130 um2
+   * - Cell area
+     - 15,822 um2 and 37,453 um2 of macros
+     - 15,536 um2 and 37,453 um2 of macros
+   * - Cells (flow's final report)
+     - 97,013 and 972 spares, 5,524 hold cells, 1,062 clock buffers
+     - 96,977, 5,116 hold cells, 1,328 clock buffers
 
 The target checks of step 1 gave: Gray buses 327.9 ps and 108.8 ps; core tree 368.1 ps
 and 46.9 ps at SS; the shift clock over all trees 368.1 / 278.7 / 230.4 ps of insertion
