@@ -8,31 +8,10 @@ if {[info exists ::env(CHECK_SETUP)]} {
 }
 source $setup_file
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-
-# Bad inputs edit the layout here.
-if {[info exists ::env(CHECK_CASE)]} {
-  source $::env(CHECK_CASE)
-}
+source flow/check_layout.tcl
 
 set tech [ord::get_db_tech]
-set block_db [ord::get_db_block]
 set dbu [expr {double([$block_db getDefUnits])}]
-set failures 0
-
-proc result {ok what} {
-  global failures
-  if {$ok} {
-    puts "PASS  $what"
-  } else {
-    puts "FAIL  $what"
-    incr failures
-  }
-}
 
 proc microns {value} {
   global dbu
@@ -500,14 +479,9 @@ result [expr {[llength $centres] && $worst_distance <= $spare_reach}] \
 # Each bit of the ID register's revision has a TIEHI and a TIELO cell from
 # synthesis. One of them drives the bit and the other stays open for a
 # metal-only change.
-set revision {}
-foreach inst [$block_db getInsts] {
-  if {[regexp {^u_stats\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} {
-    dict set revision $bit $side $inst
-  }
-}
+set revision [revision_cells]
 set revision_faults {}
-set revision_cells 0
+set revision_count 0
 for {set bit 0} {$bit < 8} {incr bit} {
   set drivers 0
   foreach side {high low} master {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R} {
@@ -515,24 +489,21 @@ for {set bit 0} {$bit < 8} {incr bit} {
       lappend revision_faults "bit $bit has no $side cell"
       continue
     }
-    set inst [dict get $revision $bit $side]
-    incr revision_cells
+    lassign [dict get $revision $bit $side] inst loads
+    incr revision_count
     if {[[$inst getMaster] getName] ne $master} {
       lappend revision_faults "[$inst getName] is [[$inst getMaster] getName]"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
-        incr drivers
-      }
+    if {$loads > 0} {
+      incr drivers
     }
   }
   if {$drivers != 1} {
     lappend revision_faults "bit $bit is driven by $drivers of its tie cells"
   }
 }
-result [expr {$revision_cells == 16 && [llength $revision_faults] == 0}] \
-  "$revision_cells revision tie cells, one driving each bit [join [lrange $revision_faults 0 9] {; }]"
+result [expr {$revision_count == 16 && [llength $revision_faults] == 0}] \
+  "$revision_count revision tie cells, one driving each bit [join [lrange $revision_faults 0 9] {; }]"
 
 puts "floorplan check: $failures failed"
 if {$failures > 0} {
