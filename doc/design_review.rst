@@ -369,3 +369,52 @@ it over, found the cases below. None of them failed the sign-off command.
      - SBY proves every counter against a 48-bit model by induction: the carry, the upper
        bits held on a low-word read, the clears and the wrap at the top.
      - ``make prove_counters`` (bad case: the carry never reaches the upper bits)
+
+Revision 0x02
+=============
+
+Before the RTL patch of revision 0x02 (CAP_STATUS[25], trigger taken), a review that saw only
+the specification, the register description and the planned change worked the cases where
+requests meet through it. It found no wrong value and no hang, and the four cases below in
+the description, which is now mended. The bench patch of the revision checks each case in both
+directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A stop that meets a fire in post-trigger, done or idle keeps a bit of 1 and the taken
+       trigger index, but the outcome table gave 0 for every stop with a fire, and the stop
+       text said that the index stays at the start's 0.
+     - moderate
+     - The table row splits a stop of a running capture (bit stays 0) from a stop in
+       post-trigger, done or idle (bit and index kept), and the stop text names the running
+       case.
+     - revision 0x02 bench, stop-and-fire cases
+   * - E2
+     - A CAP_STATUS read in the cycle in which the bit sets was said to return "the old
+       trigger index", and the next read was said to return state 2 or 3, which a stop, start
+       or core reset in between breaks.
+     - minor
+     - The read returns state 1, bit 0 and index 0, and a later read returns the taken fire
+       unless a stop, start or reset came between.
+     - revision 0x02 bench, read in the setting cycle
+   * - E3
+     - A second stop while idle after a stopped run with a trigger keeps the bit at 1, but the
+       text tied the bit to "the stopped run".
+     - minor
+     - In idle the bit belongs to the last run since the core reset, 0 if there was none.
+     - revision 0x02 bench, stop after a stopped run
+   * - E4
+     - The text left three outcomes for the bench to guess: a fire whose flit was not captured
+       whole, a fire in idle, post-trigger or done, and whether a read can meet a CAP_CTRL
+       write.
+     - minor
+     - One paragraph states all three (the port serves one transfer at a time).
+     - revision 0x02 bench, incomplete trigger flit and fire in done

@@ -285,8 +285,8 @@ Global registers
    * - 0x0000
      - ID
      - RO
-     - 0x464C4D01
-     - [31:8] 0x464C4D, [7:0] revision (0x01)
+     - 0x464C4D01 (0x464C4D02 in revision 0x02)
+     - [31:8] 0x464C4D, [7:0] revision (0x01 or 0x02)
    * - 0x0001
      - PARAMS
      - RO
@@ -316,7 +316,8 @@ Global registers
 The low byte of ID is the silicon revision. Each of its bits is wired in metal to one of two
 tie cells of its own, a TIEHI and a TIELO that both stay in the layout (``u_stats.u_revision``),
 so a later revision that changes only metal layers also changes the value that software reads.
-The first silicon reads 0x01.
+The first silicon reads 0x01. Revision 0x02 is a metal-only change of the same layout that adds
+the trigger-taken bit of CAP_STATUS (see capture), and reads 0x02.
 
 Direction registers
 -------------------
@@ -355,7 +356,8 @@ is module 1 or 3.
      - RO
      - 0
      - [1:0] state (0 idle, 1 running, 2 post-trigger, 3 done), [13:8] index of the trigger
-       flit, [21:16] next flit index to write, [24] wrapped
+       flit, [21:16] next flit index to write, [24] wrapped, [25] trigger taken (from revision
+       0x02, reads 0 in 0x01)
    * - 0x013
      - CAP_ADDR
      - RW
@@ -501,14 +503,49 @@ A stop wins over every other change of the capture state in the same core cycle,
 arrives in that cycle is still written. When it is a flit's last beat, the entry at the next
 index to write holds the whole flit, which is not counted either. A trigger fire that
 reaches the capture in that cycle is not taken. TRIG_STATUS shows the fire and the trigger event
-is sent, but CAP_STATUS keeps the trigger index of 0 that the start gave it. A stop during post-trigger returns the capture to idle as well, with the trigger
+is sent, but CAP_STATUS keeps its trigger index (0 from the start when the capture was
+running). A stop during post-trigger returns the capture to idle as well, with the trigger
 index kept and the remaining post-trigger flits not written.
 
 After a stop, CAP_STATUS therefore reads state 0 whether or not the run took a trigger, and a
-trigger index of 0 may be real. Software that needs the trigger flit should read CAP_STATUS before
-it stops the capture. If it first writes 0 to TRIG_CTRL and waits for that acknowledge, no fire is
-still on its way, and a state of 2 or 3 in the read means that the trigger index holds. After any
-stop, the entry at the next index to write should be treated as invalid.
+trigger index of 0 may be real. In revision 0x01, software that needs the trigger flit should
+read CAP_STATUS before it stops the capture. If it first writes 0 to TRIG_CTRL and waits for that
+acknowledge, no fire is still on its way, and a state of 2 or 3 in the read means that the
+trigger index holds. After any stop, the entry at the next index to write should be treated as
+invalid.
+
+From revision 0x02, CAP_STATUS[25] (trigger taken) tells software whether the trigger index
+belongs to the run. The bit is set by the core cycle in which the capture takes a fire and
+enters post-trigger. It is cleared by a write of 1 to CAP_CTRL (the start of a run) and by the
+core reset, and it is kept through done and through a stop. It therefore reads 1 in
+post-trigger and done and 0 while running. In idle it belongs to the last run since the core
+reset (0 if there has been none), and it reads 1 exactly when that run took a trigger, in which
+case the trigger index holds. The bit, the state and the trigger index change on one core
+edge and are read together, so no read returns state 2 or 3 with the bit at 0, or state 1 with
+the bit at 1.
+
+A fire whose trigger flit was not captured whole sets TRIG_STATUS[0] but leaves the capture
+running with the bit at 0, and a fire in idle, post-trigger or done changes neither the bit,
+the state nor the trigger index. The register port serves one transfer at a time, so a
+CAP_STATUS read never meets a CAP_CTRL write. Where other requests meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - In one core cycle
+     - CAP_STATUS[25] afterwards
+   * - start (CAP_CTRL written with 1) and a fire
+     - 0. The start wins and the fire is not taken, as for the state and the trigger index.
+   * - stop (CAP_CTRL written with 0) and a fire
+     - The fire is not taken. A stop of a running capture leaves the bit at 0. In
+       post-trigger, done or idle the bit and the trigger index keep their values.
+   * - a CAP_STATUS read and the fire that sets the bit
+     - The read returns state 1, the bit at 0 and trigger index 0. A later read returns the
+       taken fire (state 2 or 3 and the bit at 1) unless a stop, a start or a core reset
+       came between.
+   * - a core reset in post-trigger or done
+     - 0, with the state and the trigger index
 
 
 Event port

@@ -42,3 +42,49 @@ metal_trial_revision: $(METAL_DIR)/6_final.odb eco/revision_bit1.patch
 	ln -s $(CURDIR)/flow $(METAL_DIR)/source/flow
 	cd $(METAL_DIR)/source && CHECK_DEF=$(abspath $(METAL_DIR))/6_final.def \
 		$(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_revision.tcl
+
+# Revision 0x02
+# The patches in eco/ apply to a copy of the sources, which the ECO's
+# synthesis, bench and sign-off read. The ECO script edits a copy of the
+# routed 1.1 layout with spare cells.
+ECO_DIR ?= $(BUILD_DIR)_eco$(if $(ECO_CASE),_case)
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := eco/rev02_rtl.patch $(wildcard eco/rev02_bench.patch)
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SIGNOFF ?= build/signoff/flm_eco
+
+.PHONY: eco eco_source eco_synth eco_equiv eco_signoff eco_revision
+
+eco: $(ECO_DIR)/6_final.gds
+
+eco_source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* model/*) eco/source_design.py
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/source_design.py design.json $(ECO_SOURCE) > $@
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence
+eco_synth: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json tools/synth.tcl constraints/flm_func.sdc constraints/flm_common.sdc
+	$(SYNTH) tools/synth.tcl $(ECO_DIR) $(MATCH_ENTRIES) $(THREADS) $(ECO_RTL_FILES) > $(ECO_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(ECO_DIR)/synth.log; rm -f $@; exit 1; }
+
+# ECO_CASE=FILE edits the copy once more before it is routed, and the
+# ECO's checks must fail on it.
+$(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/rev02.tcl $(ECO_CASE)
+	mkdir -p $(ECO_DIR)/reports
+	$(FLOW_ENV) ECO_DIR=$(ECO_DIR) $(if $(ECO_CASE),ECO_CASE=$(ECO_CASE)) \
+		$(PNR) -threads $(THREADS) -exit eco/rev02.tcl > $(ECO_DIR)/eco.log 2>&1 \
+		|| { tail -40 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
+	@cat $(ECO_DIR)/reports/eco.txt
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/scripts/merge_gds.py
+	$(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd def=$(ECO_DIR)/6_final.def -rd out=$@ \
+		-rd allow_empty='fakeram.*|fakeregfile.*' > $(ECO_DIR)/6_final_gds.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/6_final_gds.log; rm -f $@; exit 1; }

@@ -321,8 +321,14 @@ result [expr {[llength $bad_spares] == 0}] \
   "$group_count spare groups of $group_size cells ($grid_groups or more wanted), $spare_total cells [join [lrange $bad_spares 0 9] {; }]"
 
 # Each group's inputs hang on its own tie cell and its outputs are open, so
-# its flip-flops are on no clock tree and in no scan chain.
+# its flip-flops are on no clock tree and in no scan chain. On a layout
+# after an ECO (CHECK_SPARES_USED) a cell may instead be used, with no input
+# left on the tie net, and the groups that still hold a free cell of every
+# kind are counted.
+set spares_used [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED)}]
 set wiring {}
+set used_cells {}
+set whole_groups {}
 dict for {group insts} $group_cells {
   set tie_name ${spare_prefix}_${group}_low
   set tie_net [$block_db findNet $tie_name]
@@ -330,8 +336,12 @@ dict for {group insts} $group_cells {
     lappend wiring "no net $tie_name"
     continue
   }
+  set free_kinds {}
   foreach inst $insts {
     set is_tie [string match TIE* [[$inst getMaster] getName]]
+    set on_tie 0
+    set off_tie 0
+    set problems {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -340,12 +350,26 @@ dict for {group insts} $group_cells {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$iterm getIoType] eq "INPUT" || $is_tie} {
         if {$net eq "NULL" || [$net getName] ne $tie_name} {
-          lappend wiring "$pin is off $tie_name"
+          lappend problems "$pin is off $tie_name"
+          incr off_tie
+        } else {
+          incr on_tie
         }
       } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        lappend wiring "$pin drives [$net getName]"
+        lappend problems "$pin drives [$net getName]"
       }
     }
+    if {![llength $problems]} {
+      regexp "^${spare_prefix}_\\d+_(\\w+)_\\d+\$" [$inst getName] -> kind
+      dict set free_kinds $kind 1
+    } elseif {$spares_used && !$is_tie && $on_tie == 0} {
+      lappend used_cells [$inst getName]
+    } else {
+      set wiring [concat $wiring $problems]
+    }
+  }
+  if {[dict size $free_kinds] == [dict size $wanted]} {
+    lappend whole_groups $group
   }
   foreach iterm [$tie_net getITerms] {
     if {[lsearch -exact $insts [$iterm getInst]] < 0} {
@@ -355,6 +379,10 @@ dict for {group insts} $group_cells {
 }
 result [expr {[llength $wiring] == 0}] \
   "spare inputs on their group's tie cell, outputs open [join [lrange $wiring 0 9] {; }]"
+if {$spares_used} {
+  puts "spares used: [llength $used_cells] ([join [lsort -dictionary $used_cells] {, }])"
+  puts "groups with a free cell of every kind: [llength $whole_groups] of [dict size $group_cells]"
+}
 
 # Places as the floorplan fixed them. The floorplan DEF sits beside the
 # layout under check.
@@ -398,6 +426,9 @@ if {[file normalize $floorplan_def] ne [file normalize $::env(CHECK_DEF)]} {
 # by at most half a row height.
 set centres {}
 dict for {group insts} $group_cells {
+  if {[lsearch -exact $whole_groups $group] < 0} {
+    continue
+  }
   set xs {}
   set ys {}
   foreach inst $insts {
@@ -473,7 +504,7 @@ if {[llength $centres]} {
 }
 lassign $worst worst_x worst_y worst_distance
 result [expr {[llength $centres] && $worst_distance <= $spare_reach}] \
-  [format "farthest row point (%.2f %.2f) is %.2f um from a spare group (%.1f at most)" $worst_x $worst_y $worst_distance $spare_reach]
+  [format "farthest row point (%.2f %.2f) is %.2f um from a spare group with every kind free (%.1f at most)" $worst_x $worst_y $worst_distance $spare_reach]
 
 # Revision tie cells
 # Each bit of the ID register's revision has a TIEHI and a TIELO cell from

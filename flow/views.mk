@@ -87,9 +87,11 @@ check_abstract:
 # The abstract, the six models and the six plain constraint files are
 # committed in views/, and the sign-off's rebuilt check compares them with
 # the ones just built.
+# The 1.1 layout's views stand in views/rev01, and the ECO's in views/.
+RELEASE_VIEWS_DIR ?= views/rev01
 release_views:
 	@for file in flm.lef $(notdir $(VIEW_MODELS) $(VIEW_SDCS)); do \
 	  test -s $(VIEWS_DIR)/$$file || { echo "FAIL no $(VIEWS_DIR)/$$file: run make views"; exit 1; }; \
 	done
-	mkdir -p views
-	cp $(VIEWS_DIR)/flm.lef $(VIEW_MODELS) $(VIEW_SDCS) views/
+	mkdir -p $(RELEASE_VIEWS_DIR)
+	cp $(VIEWS_DIR)/flm.lef $(VIEW_MODELS) $(VIEW_SDCS) $(RELEASE_VIEWS_DIR)/
