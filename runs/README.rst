@@ -181,3 +181,13 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,275
      - `Release 1.1 <14_release.rst>`_
+   * - 17
+     - layout of de5f2ae (Release 1.1) and 1.0's release build, both read only
+     - Gray bus timing and in-memory variants on the final layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Gray pointer spread of the 1.1 layout <15_gray_spread.rst>`_
