@@ -34,6 +34,17 @@ rm -rf "$work/in/stages"
 cp -r "$stages" "$work/in/stages"
 
 lib_list=$(printf "'%s', " "${libs[@]}")
+
+# EQUIV_RESETS="port=0 ..." compares the two designs after those resets,
+# for a netlist whose new registers the checker cannot relate to the RTL's
+# from an arbitrary start (the spare flip-flops of an ECO).
+reset_lines=""
+if [ -n "${EQUIV_RESETS:-}" ]; then
+  pairs=""
+  for reset in $EQUIV_RESETS; do pairs="$pairs${pairs:+, }${reset%%=*}: ${reset#*=}"; done
+  reset_lines="reset: {$pairs}
+reset_cycles: ${EQUIV_RESET_CYCLES:-8}"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -47,6 +58,7 @@ coarse_cells: true
 clock: ['core_clk', 'rx_clk0', 'rx_clk1', 'rx_clk2', 'rx_clk3', 'cfg_clk']
 control_rule: off
 constants: {test_mode: 0, scan_en: 0}
+${reset_lines}
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 1800
