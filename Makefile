@@ -53,16 +53,20 @@ ci:
 	tests/ci.sh
 
 # The whole sign-off: every stage from a clean build to GDS and the views,
-# the sign-off command, then the project's own target and view checks. The
-# command's status waits in a file, so the checks run after a failure too,
-# and the command has a line of its own, because make -n runs every line
-# that names $(MAKE). SIGNOFF_FLAGS passes --release or --record to it.
+# the sign-off command, then the project's own target and view checks, for
+# the 1.1 layout and then for its revision 0x02 ECO. The command's status
+# waits in a file, so the checks run after a failure too, and the command
+# has a line of its own, because make -n runs every line that names
+# $(MAKE). SIGNOFF_FLAGS passes --release or --record to both runs.
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: gds views
+signoff: gds views eco eco_synth eco_views
 	signoff run signoff/flm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory targets; echo $$? > $(BUILD)/targets.status
 	$(MAKE) --no-print-directory check_views; echo $$? > $(BUILD)/views.status
-	@exit $$(( $$(cat $(BUILD)/signoff.status) + $$(cat $(BUILD)/targets.status) + $$(cat $(BUILD)/views.status) ))
+	signoff run signoff/flm_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/eco_signoff.status
+	$(MAKE) --no-print-directory eco_checks; echo $$? > $(BUILD)/eco_checks.status
+	@exit $$(( $$(cat $(BUILD)/signoff.status) + $$(cat $(BUILD)/targets.status) + $$(cat $(BUILD)/views.status) \
+		+ $$(cat $(BUILD)/eco_signoff.status) + $$(cat $(BUILD)/eco_checks.status) ))
 
 # The README's picture, written from the final layout's picture
 layout_doc: $(BUILD)/6_final.png

@@ -56,13 +56,15 @@ check_clock_trees: $(CHECK_DIR)/6_final.spef
 check_slvt_share:
 	@python3 checks/slvt_share.py $(or $(CASE),$(BUILD)/6_final.v)
 
-# Workload bench on the final netlist
+# Workload bench on the final netlist. BENCH_SOURCE names a patched copy of
+# the bench, for a layout after an ECO.
 # The C++ is compiled without optimization, which halves the build and costs
 # a minute of run time. Nets named with a leading underscore are traced too,
 # or most of the synthesized nets would carry no activity.
 POWER_BENCH := $(CHECK_DIR)/power/obj/Vidle_power_tb
+BENCH_SOURCE ?= .
 POWER_SOURCES := macros/fakeram_256x128.v macros/fakeregfile_64x64.v $(BUILD)/6_final.v \
-  model/flm_model.sv tb/flm_bench.sv tb/flm_tb.sv checks/idle_power_tb.sv
+  $(BENCH_SOURCE)/model/flm_model.sv $(BENCH_SOURCE)/tb/flm_bench.sv $(BENCH_SOURCE)/tb/flm_tb.sv checks/idle_power_tb.sv
 
 $(POWER_BENCH): $(CHECK_DIR)/cells.v $(POWER_SOURCES)
 	mkdir -p $(CHECK_DIR)/power

@@ -263,6 +263,16 @@ everywhere within one 678 ps core cycle.
 
 The lengths are those of the released layout. The scan stage writes them for every run.
 
+Revision 0x02 adds two flip-flops, the trigger-taken bits of CAP_STATUS, which are spare cells
+without a scan input and are left out of the chains, so the chains and their lengths are those
+of revision 0x01. The tester can neither load nor observe these two bits by scan. Faults in
+them and in the three gates of each bit's next-state logic are not covered by scan patterns.
+The two gates of each bit's read term feed the scanned read register of CAP_STATUS[25], but
+one of their inputs is the unscanned bit, so their faults are covered only in part. No test
+pattern generation has been run on either revision. A functional test covers the new bits:
+start a capture, let the trigger fire and read CAP_STATUS (bit 25 at 1), then start again and
+read it at 0.
+
 
 Power
 =====

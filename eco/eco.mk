@@ -53,6 +53,10 @@ ECO_PATCHES := eco/rev02_rtl.patch $(wildcard eco/rev02_bench.patch)
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_SIGNOFF ?= build/signoff/flm_eco
 
+# The router's result follows its thread count, so the ECO runs at one
+# count wherever it is made.
+ECO_THREADS := 6
+
 .PHONY: eco eco_source eco_synth eco_equiv eco_signoff eco_revision
 
 eco: $(ECO_DIR)/6_final.gds
@@ -80,7 +84,7 @@ $(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json tools/synth.tcl constraints/flm_fu
 $(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/rev02.tcl $(ECO_CASE)
 	mkdir -p $(ECO_DIR)/reports
 	$(FLOW_ENV) ECO_DIR=$(ECO_DIR) $(if $(ECO_CASE),ECO_CASE=$(ECO_CASE)) \
-		$(PNR) -threads $(THREADS) -exit eco/rev02.tcl > $(ECO_DIR)/eco.log 2>&1 \
+		$(PNR) -threads $(ECO_THREADS) -exit eco/rev02.tcl > $(ECO_DIR)/eco.log 2>&1 \
 		|| { tail -40 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
 	@cat $(ECO_DIR)/reports/eco.txt
 
@@ -88,3 +92,67 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/scripts/merge_gds.py
 	$(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd def=$(ECO_DIR)/6_final.def -rd out=$@ \
 		-rd allow_empty='fakeram.*|fakeregfile.*' > $(ECO_DIR)/6_final_gds.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+
+# Fan-in cones of the changed registers, the synthesized patched RTL against
+# the ECO netlist. CASE=FILE writes a bad ECO netlist, which must fail.
+eco_cones: $(ECO_DIR)/synth.v $(ECO_DIR)/6_final.odb
+	$(if $(CASE),python3 $(CASE) $(ECO_DIR)/6_final.v $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/case_netlist.v)
+	python3 eco/compare_cones.py $(ECO_DIR)/synth.v $(if $(CASE),$(ECO_DIR)/case_netlist.v,$(ECO_DIR)/6_final.v) \
+		$(ECO_DIR)/reports/eco.txt
+
+# Own equivalence run of the ECO netlist against the patched RTL, compared
+# from the resets, because its spare flip-flops have none of their own.
+ECO_RESETS := core_rst_n=0 cfg_rst_n=0 rx_rst_n0=0 rx_rst_n1=0 rx_rst_n2=0 rx_rst_n3=0
+eco_equiv: $(ECO_DIR)/synth.v $(ECO_DIR)/6_final.odb
+	EQUIV_RESETS="$(ECO_RESETS)" tools/equiv.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/synth_stages $(ECO_DIR)/equiv $(THREADS) $(ECO_RTL_FILES)
+
+# Revision field of the ECO layout against the patched RTL's value
+eco_revision: $(ECO_DIR)/6_final.odb $(ECO_SOURCE)/design.json
+	ln -sfn $(CURDIR)/flow $(ECO_SOURCE)/flow
+	cd $(ECO_SOURCE) && CHECK_DEF=$(abspath $(ECO_DIR))/6_final.def $(if $(CASE),CHECK_CASE=$(abspath $(CASE))) \
+		$(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_revision.tcl
+
+# Spare groups after the ECO: the used cells, the rest still tied, none
+# moved, and the reach of the groups that keep every kind free
+eco_spares: $(ECO_DIR)/6_final.odb
+	cp $(BUILD_DIR)/2_floorplan.def $(ECO_DIR)/2_floorplan.def
+	CHECK_SPARES_USED=1 CHECK_DEF=$(ECO_DIR)/6_final.def $(OPENROAD) -threads $(THREADS) -exit -no_init \
+		flow/check_floorplan.tcl
+
+# Views and the project's own checks of the ECO layout. The sub-make takes the
+# ECO's layout as built (-o), and the checks that simulate read the patched
+# bench. The scan chains are those of the 1.1 layout, which the ECO keeps.
+ECO_BUILT = -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def -o $(ECO_DIR)/6_final.v -o $(ECO_DIR)/6_final.gds
+
+eco_views: $(ECO_DIR)/6_final.gds
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views $(ECO_BUILT)
+
+eco_release_views:
+	$(MAKE) --no-print-directory release_views BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views RELEASE_VIEWS_DIR=views
+
+eco_check_views:
+	$(MAKE) --no-print-directory check_views BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views $(ECO_BUILT)
+
+eco_targets: $(ECO_DIR)/6_final.gds $(ECO_SOURCE)/design.json
+	cp $(BUILD_DIR)/2_floorplan.def $(ECO_DIR)/2_floorplan.def
+	mkdir -p $(ECO_DIR)/reports
+	cp $(BUILD_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_chains.txt
+	$(MAKE) --no-print-directory targets BUILD=$(ECO_DIR) BENCH_SOURCE=$(ECO_SOURCE) $(ECO_BUILT)
+
+# Sign-off of the ECO. SIGNOFF_FLAGS passes --release or --record.
+eco_signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/synth.v
+	signoff run signoff/flm_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# Masks of the ECO against the 1.1 GDS, layer by layer; no base layer may differ
+eco_masks: $(ECO_DIR)/6_final.gds $(BUILD_DIR)/6_final.gds
+	$(KLAYOUT) -zz -r eco/compare_gds.py -rd start=$(BUILD_DIR)/6_final.gds -rd eco=$(ECO_DIR)/6_final.gds \
+		-rd out=$(ECO_DIR)/reports/masks.txt
+
+# Every own check of the ECO layout, each run whatever the others gave
+ECO_CHECKS := eco_cones eco_equiv eco_revision eco_spares eco_masks eco_targets eco_check_views
+eco_checks:
+	@failed=""; for check in $(ECO_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL ECO checks:$$failed"; exit 1; fi; echo "PASS every ECO check"

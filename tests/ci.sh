@@ -135,13 +135,19 @@ fi
 
 # Sign-off runs
 # Two at most run at once, because the routing check alone takes many GB.
+# With --eco first, the run judges the revision 0x02 ECO.
 signoff_run() {
+  local config=signoff/flm.toml
+  if [ "$1" = --eco ]; then
+    config=signoff/flm_eco.toml
+    shift
+  fi
   local out=$1 slot status
   shift
   while true; do
     for slot in 1 2; do
       if mkdir "$ci_dir/signoff_slot$slot" 2> /dev/null; then
-        signoff run signoff/flm.toml -j "$signoff_jobs" --out "build/signoff/$out" "$@"
+        signoff run "$config" -j "$signoff_jobs" --out "build/signoff/$out" "$@"
         status=$?
         rmdir "$ci_dir/signoff_slot$slot"
         return $status
@@ -164,6 +170,21 @@ side_make() {
     [ -e "$file" ] && stages+=(-o "$file")
   done
   make "${stages[@]}" "$target" THREADS="$count" "$@"
+}
+
+# Frozen check of an ECO layout with one moved cell. The case counts as
+# caught only when the layout was built and the frozen check alone failed.
+eco_frozen_case() {
+  local case=tests/cases/eco_moved_cell.tcl report=build/signoff/ci-eco-frozen-case/report.json
+  side_make "$side_threads" eco_source ECO_CASE=$case || return 0
+  side_make "$side_threads" eco ECO_CASE=$case || return 0
+  signoff_run --eco ci-eco-frozen-case --only frozen -D eco=build/flm_eco_case
+  python3 -c 'import json, sys
+checks = json.load(open(sys.argv[1]))["checks"]
+failed = [name for name, check in checks.items() if check["status"] == "fail"]
+print("failed checks:", failed)
+sys.exit(0 if failed == ["frozen"] else 1)' $report || return 0
+  return 1
 }
 
 echo "ci: flow at $threads threads, sign-off at $signoff_jobs jobs, other steps at $side_threads threads${dry:+, dry run}"
@@ -208,6 +229,26 @@ step metal_trial routed_layout side_make "$side_threads" metal_trial
 step metal_trial_revision metal_trial side_make 1 metal_trial_revision
 bad_case metal_trial_revision_bad_case metal_trial side_make 1 check_revision BUILD_DIR=build/flm_metal \
   -o build/flm_metal/6_final.odb
+
+# Revision 0x02: the patched sources and their bench, the ECO on a copy of
+# the routed layout, its cones and equivalence against the patched RTL, its
+# frozen layers, routing and slack, the revision field and the spares left.
+# A moved cell must fail the frozen check. Its full sign-off, views and own
+# checks run in make signoff.
+step eco_source - make eco_source
+step eco_bench eco_source signoff_run --eco ci-eco-bench --only bench
+step eco_synthesis eco_source side_make "$side_threads" eco_synth
+step eco_layout routed_layout,eco_synthesis side_make "$side_threads" eco
+step eco_cones eco_layout side_make 1 eco_cones
+bad_case eco_cones_bad_case eco_cones side_make 1 eco_cones CASE=tests/cases/eco_cones_crossed_read.py
+step eco_equivalence eco_layout side_make "$side_threads" eco_equiv
+step eco_signoff eco_layout signoff_run --eco ci-eco --only frozen,routing,slack
+bad_case eco_frozen_bad_case eco_layout eco_frozen_case
+bad_case eco_masks_bad_case eco_frozen_bad_case side_make 1 eco_masks ECO_CASE=tests/cases/eco_moved_cell.tcl
+step eco_masks eco_layout side_make 1 eco_masks
+step eco_revision eco_layout side_make 1 eco_revision
+bad_case eco_revision_bad_case eco_revision side_make 1 eco_revision CASE=tests/cases/revision_bit_rewired.tcl
+step eco_spares eco_layout side_make 1 eco_spares
 
 # Hand-off views
 # The bad cases write over the func_ss logs of the view checks, so they
