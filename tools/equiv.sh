@@ -30,21 +30,26 @@ for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 gatesyn ref --top flm "${lib_args[@]}" --threads "$threads" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 cp "$netlist" "$work/in/net.v"
+
+# EQUIV_RENAME="INSTANCE=NAME ..." gives flip-flops of the netlist's copy the
+# reference's register names, for those that an ECO took from spare cells.
+for pair in ${EQUIV_RENAME:-}; do
+  python3 - "$work/in/net.v" "${pair%%=*}" "${pair#*=}" <<'RENAME'
+import re
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+text, count = re.subn(r"(?m)^(\s*\w+\s+)" + re.escape(old) + r"(\s*\()", lambda m: m.group(1) + "\\" + new + " " + m.group(2), text)
+if count != 1:
+    sys.exit(f"equiv.sh: {count} cells named {old} in the netlist")
+open(path, "w").write(text)
+RENAME
+done
 rm -rf "$work/in/stages"
 cp -r "$stages" "$work/in/stages"
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 
-# EQUIV_RESETS="port=0 ..." compares the two designs after those resets,
-# for a netlist whose new registers the checker cannot relate to the RTL's
-# from an arbitrary start (the spare flip-flops of an ECO).
-reset_lines=""
-if [ -n "${EQUIV_RESETS:-}" ]; then
-  pairs=""
-  for reset in $EQUIV_RESETS; do pairs="$pairs${pairs:+, }${reset%%=*}: ${reset#*=}"; done
-  reset_lines="reset: {$pairs}
-reset_cycles: ${EQUIV_RESET_CYCLES:-8}"
-fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -58,7 +63,6 @@ coarse_cells: true
 clock: ['core_clk', 'rx_clk0', 'rx_clk1', 'rx_clk2', 'rx_clk3', 'cfg_clk']
 control_rule: off
 constants: {test_mode: 0, scan_en: 0}
-${reset_lines}
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 1800
