@@ -1,13 +1,6 @@
-"""Fan-in cones of the registers that revision 0x02 changes, in the synthesized
-patched RTL and in the ECO layout's netlist.
+"""Fan-in cones of the registers that revision 0x02 changes, synthesis against the ECO.
 
     python3 eco/compare_cones.py SYNTH_NETLIST ECO_NETLIST ECO_REPORT
-
-Each cone is followed from the register's D pin back through combinational
-cells to registers, ports and tie cells. The two netlists share register
-names, except that the ECO's new registers are spare flops, which the ECO
-report maps to the RTL's names. The cones must read the same registers and
-ports. Exit 1 on a difference or on anything that can't be read.
 """
 import re
 import sys
@@ -46,7 +39,12 @@ def read_netlist(path):
 
 
 def cone(cells, drivers, register, renamed):
-    """Leaves and gate count of the cone behind a register's D pin."""
+    """Leaves and gates of the cone behind a register's D pin.
+
+    The cone runs back through combinational cells to registers, ports and tie
+    cells. The ECO's new registers are spare flops, which the ECO report maps
+    to the RTL's names.
+    """
     matches = [name for name in cells
                if renamed.get(name, register_name(name)) == register and SEQUENTIAL.match(cells[name][0])]
     if len(matches) != 1:

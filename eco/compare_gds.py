@@ -1,15 +1,5 @@
 # Layer-by-layer comparison of two GDS files of one block, for a metal-only ECO
 # Run as: klayout -zz -r compare_gds.py -rd start=GDS -rd eco=GDS -rd out=TXT
-#
-# The cells below the top are compared shape by shape, and the top's
-# instances as placements. Where both sides place an equal cell in the same
-# way, the two cancel. Each layer's difference is then the XOR of the top's
-# own shapes together with the shapes of the placements that one side alone
-# has. Where that leaves a difference, the two files' whole content is
-# compared again inside its box, so that shapes of the shared cells under it
-# count too. The base layers are every layer below M1 (wells, fins, gates,
-# implants, local interconnect and V0), and none may differ.
-# Exit 1 if a base layer differs or a file can't be read.
 
 import collections
 import os
@@ -76,6 +66,13 @@ all_keys = sorted(set(keys[0].values()) | set(keys[1].values()))
 differs = collections.defaultdict(list)
 
 # Cells below the top
+# Where both sides place an equal cell in the same way, the two cancel. Each
+# layer's difference is the XOR of the top's own shapes together with the
+# shapes of the placements that one side alone has. Where that leaves a
+# difference, both files' whole content is compared again inside its box,
+# so that shapes of the shared cells under it count too. The base layers are
+# every layer below M1 (wells, fins, gates, implants, local interconnect and
+# V0), and none may differ.
 names = [{cell.name: cell for cell in layout.each_cell() if cell.cell_index() != layout.top_cell().cell_index()}
          for layout in layouts]
 changed_cells = set()

@@ -14,7 +14,7 @@ metal_trial: $(METAL_DIR)/6_final.gds
 
 # CASE=FILE edits the copy once more before it is routed
 # (tests/cases/metal_trial_*.tcl), and sign-off's frozen check must fail.
-$(METAL_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/metal_trial.tcl $(CASE)
+$(METAL_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/routed_start.tcl eco/metal_trial.tcl $(CASE)
 	mkdir -p $(METAL_DIR)
 	$(FLOW_ENV) ECO_DIR=$(METAL_DIR) $(if $(CASE),ECO_CASE=$(CASE)) \
 		$(PNR) -threads $(THREADS) -exit eco/metal_trial.tcl > $(METAL_DIR)/metal_trial.log 2>&1 \
@@ -81,7 +81,7 @@ $(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json tools/synth.tcl constraints/flm_fu
 
 # ECO_CASE=FILE edits the copy once more before it is routed, and the
 # ECO's checks must fail on it.
-$(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/rev02.tcl $(ECO_CASE)
+$(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/routed_start.tcl eco/rev02.tcl $(ECO_CASE)
 	mkdir -p $(ECO_DIR)/reports
 	$(FLOW_ENV) ECO_DIR=$(ECO_DIR) $(if $(ECO_CASE),ECO_CASE=$(ECO_CASE)) \
 		$(PNR) -threads $(ECO_THREADS) -exit eco/rev02.tcl > $(ECO_DIR)/eco.log 2>&1 \
@@ -100,11 +100,15 @@ eco_cones: $(ECO_DIR)/synth.v $(ECO_DIR)/6_final.odb
 	python3 eco/compare_cones.py $(ECO_DIR)/synth.v $(if $(CASE),$(ECO_DIR)/case_netlist.v,$(ECO_DIR)/6_final.v) \
 		$(ECO_DIR)/reports/eco.txt
 
-# Own equivalence run of the ECO netlist against the patched RTL, compared
-# from the resets, because its spare flip-flops have none of their own.
-ECO_RESETS := core_rst_n=0 cfg_rst_n=0 rx_rst_n0=0 rx_rst_n1=0 rx_rst_n2=0 rx_rst_n3=0
+# Own equivalence run of the ECO netlist against the patched RTL. The spare
+# flip-flops take the names of the registers that they stand for, in the
+# checker's copy of the netlist. CASE=FILE writes a bad ECO netlist, as for
+# the cones, which must fail.
 eco_equiv: $(ECO_DIR)/synth.v $(ECO_DIR)/6_final.odb
-	EQUIV_RESETS="$(ECO_RESETS)" tools/equiv.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/synth_stages $(ECO_DIR)/equiv $(THREADS) $(ECO_RTL_FILES)
+	$(if $(CASE),python3 $(CASE) $(ECO_DIR)/6_final.v $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/case_netlist.v)
+	EQUIV_RENAME="$$(python3 eco/register_map.py $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/synth.v)" \
+		tools/equiv.sh $(if $(CASE),$(ECO_DIR)/case_netlist.v,$(ECO_DIR)/6_final.v) $(ECO_DIR)/synth_stages \
+		$(ECO_DIR)/equiv$(if $(CASE),_case) $(THREADS) $(ECO_RTL_FILES)
 
 # Revision field of the ECO layout against the patched RTL's value
 eco_revision: $(ECO_DIR)/6_final.odb $(ECO_SOURCE)/design.json

@@ -1,29 +1,6 @@
-# Revision 0x02 on the routed 1.1 layout: trigger taken in CAP_STATUS[25]
-#
-# Each direction gets one spare flop for the bit, its next-state logic and a
-# term in the read data register of bit 25, all from spare cells that keep
-# their places. The revision field moves from 0x01 to 0x02. Only the touched
-# nets are routed again.
+# Revision 0x02 on the routed 1.1 layout: trigger taken in CAP_STATUS[25], from spare cells
 
-source flow/scripts/load.tcl
-source flow/scripts/report.tcl
-set eco_dir $::env(ECO_DIR)
-set started [clock milliseconds]
-
-read_db $build_dir/6_final.odb
-source $platform_dir/setRC.tcl
-set rules $platform_dir/rcx_patterns.rules
-read_modes [list extract_parasitics -for_timing -ext_model_file $rules]
-set block_db [ord::get_db_block]
-set cells_before [llength [$block_db getInsts]]
-
-set build_dir $eco_dir
-report_stage 6_start
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+source eco/routed_start.tcl
 
 # Netlist lookups
 proc register {pattern} {
@@ -415,16 +392,20 @@ write_verilog $eco_dir/6_final.v
 report_stage 6_final
 
 # New paths at SS (setup) and every corner (hold), both modes
-proc path_slack {pin min_max} {
-  global corners slow_corner
-  set slack [worst_slack $pin $min_max [expr {$min_max eq "max" ? $slow_corner : $corners}]]
+proc path_slack {pin min_max corner} {
+  set slack [worst_slack $pin $min_max $corner]
   expr {$slack eq "inf" ? "unconstrained" : [format "%.1f ps" [expr {$slack * 1e12}]]}
 }
+
+proc path_line {kind pin} {
+  format "%s path to %s: setup at SS %s, hold at SS %s, at FF %s" $kind $pin \
+    [path_slack $pin max ss] [path_slack $pin min ss] [path_slack $pin min ff]
+}
 foreach pin $reference_pins {
-  lappend change_lines "unchanged path to $pin: setup [path_slack $pin max], hold [path_slack $pin min]"
+  lappend change_lines [path_line unchanged $pin]
 }
 foreach pin $hold_pins {
-  lappend change_lines "new path to $pin: setup [path_slack $pin max], hold [path_slack $pin min]"
+  lappend change_lines [path_line new $pin]
 }
 
 # Figures
