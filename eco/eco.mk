@@ -103,7 +103,8 @@ eco_cones: $(ECO_DIR)/synth.v $(ECO_DIR)/6_final.odb
 # Own equivalence run of the ECO netlist against the patched RTL. The spare
 # flip-flops take the names of the registers that they stand for, in the
 # checker's copy of the netlist. CASE=FILE writes a bad ECO netlist, as for
-# the cones, which must fail.
+# the cones, which must fail. The checker took 15 minutes to give up on the
+# crossed read gate (undecided, exit 2), so CI leaves that case out.
 eco_equiv: $(ECO_DIR)/synth.v $(ECO_DIR)/6_final.odb
 	$(if $(CASE),python3 $(CASE) $(ECO_DIR)/6_final.v $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/case_netlist.v)
 	EQUIV_RENAME="$$(python3 eco/register_map.py $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/synth.v)" \

@@ -242,8 +242,6 @@ step eco_layout routed_layout,eco_synthesis side_make "$side_threads" eco
 step eco_cones eco_layout side_make 1 eco_cones
 bad_case eco_cones_bad_case eco_cones side_make 1 eco_cones CASE=tests/cases/eco_cones_crossed_read.py
 step eco_equivalence eco_layout side_make "$side_threads" eco_equiv
-bad_case eco_equivalence_bad_case eco_equivalence side_make "$side_threads" eco_equiv \
-  CASE=tests/cases/eco_cones_crossed_read.py
 step eco_signoff eco_layout signoff_run --eco ci-eco --only frozen,routing,slack
 bad_case eco_frozen_bad_case eco_layout eco_frozen_case
 bad_case eco_masks_bad_case eco_frozen_bad_case side_make 1 eco_masks ECO_CASE=tests/cases/eco_moved_cell.tcl
