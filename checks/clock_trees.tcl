@@ -37,13 +37,11 @@ foreach sdc $sdc_files {
 # Sinks
 # Register clock pins and the macros' clock pins. Clock gates and muxes are
 # part of the trees, not sinks. Spare flip-flops keep their clock pins on
-# their group's tie cell until a fix uses them, so they are left out.
+# their group's tie cell until a fix uses them, so those are left out, and
+# a spare flip-flop that an ECO clocked counts as a sink.
 set block_db [ord::get_db_block]
 set sinks {}
 foreach inst [$block_db getInsts] {
-  if {[string match ${spare_prefix}_* [$inst getName]]} {
-    continue
-  }
   set master [$inst getMaster]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -51,6 +49,10 @@ foreach inst [$block_db getInsts] {
         || (![$master isBlock] && [regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} [$master getName]] && $pin eq "CLK")} {
       if {[$iterm getNet] eq "NULL"} {
         fail "[$inst getName]/$pin is not connected"
+      }
+      if {[string match ${spare_prefix}_* [$inst getName]]
+          && [string match ${spare_prefix}_*_low [[$iterm getNet] getName]]} {
+        continue
       }
       lappend sinks $iterm
     }

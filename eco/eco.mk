@@ -154,10 +154,16 @@ eco_masks: $(ECO_DIR)/6_final.gds $(BUILD_DIR)/6_final.gds
 		-rd out=$(ECO_DIR)/reports/masks.txt
 
 # Every own check of the ECO layout, each run whatever the others gave
-ECO_CHECKS := eco_cones eco_equiv eco_revision eco_spares eco_masks eco_targets eco_check_views
+ECO_CHECKS := eco_cones eco_equiv eco_revision eco_spares eco_masks eco_targets eco_compare_targets eco_check_views
 eco_checks:
 	@failed=""; for check in $(ECO_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL ECO checks:$$failed"; exit 1; fi; echo "PASS every ECO check"
+
+# Clock trees and idle share of the ECO against the 1.1 layout's, from both
+# layouts' target checks. CASE=FILE writes bad ECO logs, which must fail.
+eco_compare_targets:
+	$(if $(CASE),python3 $(CASE) $(ECO_DIR)/checks $(ECO_DIR)/case_checks)
+	python3 eco/compare_targets.py $(BUILD_DIR)/checks $(if $(CASE),$(ECO_DIR)/case_checks,$(ECO_DIR)/checks)

@@ -135,6 +135,32 @@ proc take_spare {kind x y} {
   return $best
 }
 
+# Leaf nets of the clock tree under the clock gate that clocks a net
+proc gated_leaves {net} {
+  set gate [driver $net]
+  while {[regexp {^BUF} [master_of $gate]]} {
+    set gate [driver [pin_net $gate A]]
+  }
+  require {[regexp {^ICG} [master_of $gate]]} "[$net getName] is not behind a clock gate"
+  set leaves {}
+  set queue [list [pin_net $gate GCLK]]
+  while {[llength $queue]} {
+    set queue [lassign $queue tree_net]
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [master_of $inst]]} {
+        lappend queue [pin_net $inst Y]
+      } elseif {$tree_net ni $leaves} {
+        lappend leaves $tree_net
+      }
+    }
+  }
+  return $leaves
+}
+
 proc centre {insts} {
   set sx 0
   set sy 0
@@ -212,12 +238,23 @@ foreach direction {0 1} {
   }
   require {$select_net ne "NULL"} "$unit status select"
 
-  set clock_net [pin_net $state_flop CLK]
   set read_net [pin_net $bit25_flop D]
 
-  # Register, between the state and the read data registers
+  # Register, between the state and the read data registers. Its clock is
+  # the leaf of the state registers' gated tree whose buffer is nearest, so
+  # that the root gate gates it and its clock arrives with the leaf's sinks.
   lassign [centre [list $state_flop $bit25_flop]] x y
   set flop [take_spare dff $x $y]
+  lassign [$flop getLocation] fx fy
+  set clock_net NULL
+  set clock_distance inf
+  foreach leaf [gated_leaves [pin_net $state_flop CLK]] {
+    lassign [[driver $leaf] getLocation] bx by
+    if {hypot($bx - $fx, $by - $fy) < $clock_distance} {
+      set clock_net $leaf
+      set clock_distance [expr {hypot($bx - $fx, $by - $fy)}]
+    }
+  }
   set taken_n [new_net ${unit}_trigger_taken_n]
   set taken_next [new_net ${unit}_trigger_taken_next]
   connect $flop CLK $clock_net

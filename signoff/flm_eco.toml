@@ -32,3 +32,51 @@ built = "$eco/views/flm_*.lib"
 [[rebuilt]]
 committed = "views/flm_*.sdc"
 built = "$eco/views/flm_*.sdc"
+
+# Targets of the ECO: a metal-only change that keeps the 1.1 margins, and
+# full-load power within 0.5% of 1.1's 231.0 mW (sign-off run 16). The clock,
+# idle share and spare reach targets are the project's own checks.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "router_violations"
+max = 0
+
+[[goal]]
+figure = "drc_violations"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "power_mw"
+min = 229.845
+max = 232.155
