@@ -172,6 +172,16 @@ proc centre {insts} {
   list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
 }
 
+# Wire of every net before the edit, for the wire that the ECO adds
+proc wire_length {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? 0 : [$wire getLength]}
+}
+set wire_before {}
+foreach net [$block_db getNets] {
+  dict set wire_before [$net getName] [wire_length $net]
+}
+
 set edit_started [clock milliseconds]
 global_route -start_incremental
 set change_lines {}
@@ -454,18 +464,22 @@ if {$violations == 0 && [string trim $text] ne ""} {
   error "no violation read from the router's report"
 }
 set rerouted [lsort -unique $rerouted]
-set wire 0
+set before 0
+set after 0
 foreach net $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    set wire [expr {$wire + [[$net getWire] getLength]}]
+  if {[dict exists $wire_before [$net getName]]} {
+    set before [expr {$before + [dict get $wire_before [$net getName]]}]
   }
+  set after [expr {$after + [wire_length $net]}]
 }
+set units [$block_db getDefUnits]
 set cells_after [llength [$block_db getInsts]]
 lappend change_lines \
   "spare cells used: [llength $used]: [join [lsort [lmap inst $used {$inst getName}]] {, }]" \
   "cells before $cells_before, after $cells_after, added [expr {$cells_after - $cells_before}]" \
   "nets rerouted: [llength $rerouted]: [join [lmap net $rerouted {$net getName}] {, }]" \
-  [format "wire of the rerouted nets: %.1f um" [expr {double($wire) / [$block_db getDefUnits]}]] \
+  [format "wire of the rerouted nets: %.1f um before, %.1f um after, %.1f um added" \
+    [expr {double($before) / $units}] [expr {double($after) / $units}] [expr {double($after - $before) / $units}]] \
   "router violations $violations" \
   [format "edit and route %.1f s, whole stage %.1f s" \
     [expr {($routed - $edit_started) / 1000.0}] [expr {([clock milliseconds] - $started) / 1000.0}]]
