@@ -172,18 +172,28 @@ side_make() {
   make "${stages[@]}" "$target" THREADS="$count" "$@"
 }
 
-# Frozen check of an ECO layout with one moved cell. The case counts as
-# caught only when the layout was built and the frozen check alone failed.
+# Frozen check of the ECO case layout, with one spare cell moved a site. It
+# counts as caught only when the command failed on the frozen check alone,
+# with base_layers failing on one moved cell and nothing added or removed.
 eco_frozen_case() {
-  local case=tests/cases/eco_moved_cell.tcl report=build/signoff/ci-eco-frozen-case/report.json
-  side_make "$side_threads" eco_source ECO_CASE=$case || return 0
-  side_make "$side_threads" eco ECO_CASE=$case || return 0
+  local report=build/signoff/ci-eco-frozen-case/report.json
+  if [ -n "$dry" ]; then
+    dry_command eco_frozen_case
+    return
+  fi
   signoff_run --eco ci-eco-frozen-case --only frozen -D eco=build/flm_eco_case
+  [ $? -eq 1 ] || return 0
   python3 -c 'import json, sys
-checks = json.load(open(sys.argv[1]))["checks"]
-failed = [name for name, check in checks.items() if check["status"] == "fail"]
-print("failed checks:", failed)
-sys.exit(0 if failed == ["frozen"] else 1)' $report || return 0
+report = json.load(open(sys.argv[1]))
+failed = [name for name, check in report["checks"].items() if check["status"] == "fail"]
+items = {item["name"]: item["status"] for item in report["checks"]["frozen"]["items"]}
+figures = report["figures"]
+print("failed checks:", failed, "items:", items, "moved, added, removed:",
+      figures.get("cells_moved"), figures.get("cells_added"), figures.get("cells_removed"))
+caught = (failed == ["frozen"] and items.get("base_layers") == "fail" and items.get("pins") == "pass"
+          and items.get("outline") == "pass" and figures.get("cells_moved") == 1
+          and figures.get("cells_added") == 0 and figures.get("cells_removed") == 0)
+sys.exit(0 if caught else 1)' $report || return 0
   return 1
 }
 
@@ -238,13 +248,15 @@ bad_case metal_trial_revision_bad_case metal_trial side_make 1 check_revision BU
 step eco_source - make eco_source
 step eco_bench eco_source signoff_run --eco ci-eco-bench --only bench
 step eco_synthesis eco_source side_make "$side_threads" eco_synth
-step eco_layout routed_layout,eco_synthesis side_make "$side_threads" eco
-step eco_cones eco_layout side_make 1 eco_cones
+step eco_layout routed_layout,eco_source side_make "$side_threads" eco
+step eco_case_layout routed_layout,eco_source side_make "$side_threads" eco_source eco \
+  ECO_CASE=tests/cases/eco_moved_cell.tcl
+step eco_cones eco_layout,eco_synthesis side_make 1 eco_cones
 bad_case eco_cones_bad_case eco_cones side_make 1 eco_cones CASE=tests/cases/eco_cones_crossed_read.py
-step eco_equivalence eco_layout side_make "$side_threads" eco_equiv
-step eco_signoff eco_layout signoff_run --eco ci-eco --only frozen,routing,slack
-bad_case eco_frozen_bad_case eco_layout eco_frozen_case
-bad_case eco_masks_bad_case eco_frozen_bad_case side_make 1 eco_masks ECO_CASE=tests/cases/eco_moved_cell.tcl
+step eco_equivalence eco_layout,eco_synthesis side_make "$side_threads" eco_equiv
+step eco_signoff eco_layout,eco_synthesis signoff_run --eco ci-eco --only frozen,routing,slack
+bad_case eco_frozen_bad_case eco_case_layout eco_frozen_case
+bad_case eco_masks_bad_case eco_case_layout side_make 1 eco_masks ECO_CASE=tests/cases/eco_moved_cell.tcl
 step eco_masks eco_layout side_make 1 eco_masks
 step eco_revision eco_layout side_make 1 eco_revision
 bad_case eco_revision_bad_case eco_revision side_make 1 eco_revision CASE=tests/cases/revision_bit_rewired.tcl
