@@ -120,10 +120,11 @@ eco_revision: $(ECO_DIR)/6_final.odb $(ECO_SOURCE)/design.json
 		$(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_revision.tcl
 
 # Spare groups after the ECO: the used cells, the rest still tied, none
-# moved, and the reach of the groups that keep every kind free
+# moved, and the reach of the groups that keep every kind free. CASE=FILE
+# edits the layout first (tests/cases/eco_spare_half_used.tcl), which must fail.
 eco_spares: $(ECO_DIR)/6_final.odb
 	cp $(BUILD_DIR)/2_floorplan.def $(ECO_DIR)/2_floorplan.def
-	CHECK_SPARES_USED=1 CHECK_DEF=$(ECO_DIR)/6_final.def $(OPENROAD) -threads $(THREADS) -exit -no_init \
+	CHECK_SPARES_USED=1 CHECK_DEF=$(ECO_DIR)/6_final.def $(if $(CASE),CHECK_CASE=$(CASE)) $(OPENROAD) -threads $(THREADS) -exit -no_init \
 		flow/check_floorplan.tcl
 
 # Views and the project's own checks of the ECO layout. The sub-make takes the

@@ -261,6 +261,7 @@ step eco_masks eco_layout side_make 1 eco_masks
 step eco_revision eco_layout side_make 1 eco_revision
 bad_case eco_revision_bad_case eco_revision side_make 1 eco_revision CASE=tests/cases/revision_bit_rewired.tcl
 step eco_spares eco_layout side_make 1 eco_spares
+bad_case eco_spares_bad_case eco_spares side_make 1 eco_spares CASE=tests/cases/eco_spare_half_used.tcl
 
 # Hand-off views
 # The bad cases write over the func_ss logs of the view checks, so they
