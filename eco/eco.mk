@@ -82,7 +82,10 @@ $(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json tools/synth.tcl constraints/flm_fu
 # ECO_CASE=FILE edits the copy once more before it is routed, and the
 # ECO's checks must fail on it.
 # The DEF stands beside the start database because CI names the database
-# with -o, which would keep an ECO made on an older layout.
+# with -o, which would keep an ECO made on an older layout. The final stage
+# writes both.
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb ;
+
 $(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def eco/routed_start.tcl eco/rev02.tcl $(ECO_CASE)
 	mkdir -p $(ECO_DIR)/reports
 	$(FLOW_ENV) THREADS=$(ECO_THREADS) ECO_DIR=$(ECO_DIR) $(if $(ECO_CASE),ECO_CASE=$(ECO_CASE)) \
