@@ -108,7 +108,8 @@
       "+test=idle +seed=1",
       "+test=events +seed=1",
       "+test=registers +seed=1",
-      "+test=capture +seed=1"
+      "+test=capture +seed=1",
+      "+test=realign +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

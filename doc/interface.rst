@@ -473,6 +473,42 @@ so the pair stays coherent in the cycle where the low word has wrapped and the u
 not yet moved. A count reaches its counter two cycles after the pulse that causes it.
 
 
+Mirror status
+-------------
+
+MIRROR_STATUS gives the highest number that the mirror has stored (``top``) and whether it holds
+one. A flit's decision changes it at the end of the third core cycle after the flit's last beat
+left the deskew, so a read that reaches the mirror from the fourth cycle on includes that flit.
+
+A realignment on new markers empties the mirror and restarts the numbering, so the mirror stays
+empty until the first good flit with an explicit number after the realignment has been stored.
+Here the core cycles are counted from the one in which the realignment takes effect (cycle 0).
+On a direction that was out of alignment, cycle 0 is the first in which a DESKEW_STATUS read
+returns bit 0 at 1 (a request reaches the deskew and the mirror in the same cycle), and the first
+beat of the first new flit leaves the deskew in cycle 5 at the earliest. A MIRROR_STATUS read
+that reaches the mirror around a realignment returns the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle of the read
+     - MIRROR_STATUS
+   * - up to 4
+     - The value before the realignment, as the flits delivered before it have left it
+   * - 5
+     - Free, the value before the realignment or 0
+   * - 6 and later
+     - 0, until the first good flit with an explicit number after the realignment is stored
+       (a read sees it from cycle 12 at the earliest)
+
+Cycle 5 is free because the mirror empties at the end of cycle 4 or of cycle 5. Which one
+depends on whether the direction's root clock gate is open in cycle 1, and so on the flits and
+register accesses of that direction in the cycles before. A host cannot aim a read at a given
+cycle, because the markers and the request both cross into the core through synchronizers, so
+software should take a read that overlaps a realignment as either value.
+
+
 Trigger and capture
 ===================
 
@@ -665,6 +701,9 @@ Where requests meet
      - Direction 0 shows first, direction 1 one cycle later (with ``evt_ready`` high).
    * - EVT_DROPPED counted and GLOBAL_CLEAR in one cycle
      - The increment is lost.
+   * - MIRROR_STATUS read against a realignment
+     - The value before the realignment or 0, with one core cycle in which either may come (see
+       Mirror status).
 
 Resets at the ports
 ===================

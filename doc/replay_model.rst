@@ -115,7 +115,8 @@ registers the flit status at cycle 3. The mirror registers its slot lookup at cy
 decides at cycle 3, when beat 0 reaches the end of the delay line. Beat 0 is written or read
 in that cycle and beats 1 to 3 from the held action in the next three. Skipped slots are
 cleared at cycle 4, the age counter empties the mirror at cycle 4 after the flit that brings
-it to the limit, and a realignment empties it four cycles after the pulse. The compare runs
+it to the limit, and a realignment empties it four cycles after the pulse (five in the RTL
+when the direction's root clock gate was shut, which the model leaves out). The compare runs
 three cycles behind each read, and the outcome pulse is registered four cycles after the
 last access. The RTL states no stall and no bypass, and the model has none.
 
