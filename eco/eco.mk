@@ -14,7 +14,7 @@ metal_trial: $(METAL_DIR)/6_final.gds
 
 # CASE=FILE edits the copy once more before it is routed
 # (tests/cases/metal_trial_*.tcl), and sign-off's frozen check must fail.
-$(METAL_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def eco/routed_start.tcl eco/metal_trial.tcl $(CASE)
+$(METAL_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/routed_start.tcl eco/metal_trial.tcl $(CASE)
 	mkdir -p $(METAL_DIR)
 	$(FLOW_ENV) ECO_DIR=$(METAL_DIR) $(if $(CASE),ECO_CASE=$(CASE)) \
 		$(PNR) -threads $(THREADS) -exit eco/metal_trial.tcl > $(METAL_DIR)/metal_trial.log 2>&1 \
@@ -81,12 +81,13 @@ $(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json tools/synth.tcl constraints/flm_fu
 
 # ECO_CASE=FILE edits the copy once more before it is routed, and the
 # ECO's checks must fail on it.
-# The DEF stands beside the start database because CI names the database
-# with -o, which would keep an ECO made on an older layout. The final stage
-# writes both.
-$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb ;
+# With the start database named by -o, as CI's side steps do, an ECO made on
+# an older layout stays. CI starts from an empty build folder, so remove the
+# ECO's folder after a new 1.1 layout elsewhere. A rule for the 1.1 DEF would
+# let recursive makes, which take no -o, rebuild the flow at their own
+# thread count.
 
-$(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def eco/routed_start.tcl eco/rev02.tcl $(ECO_CASE)
+$(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/routed_start.tcl eco/rev02.tcl $(ECO_CASE)
 	mkdir -p $(ECO_DIR)/reports
 	$(FLOW_ENV) THREADS=$(ECO_THREADS) ECO_DIR=$(ECO_DIR) $(if $(ECO_CASE),ECO_CASE=$(ECO_CASE)) \
 		$(PNR) -threads $(ECO_THREADS) -exit eco/rev02.tcl > $(ECO_DIR)/eco.log 2>&1 \
