@@ -6,7 +6,7 @@ Integration notes
 single supply. It sits between the four PHY modules of the x32 link on its south side and the
 chip's event recorder, control processor and PLL on its north side. Its ports and registers
 are specified in the Flit link monitor interface document. Every figure below is that of the
-released layout, Release 1.0 in the README, whose views stand in ``views/``.
+released layout, Release 1.2 in the README (revision 0x02), whose views stand in ``views/``.
 
 
 Outline and pins
@@ -112,8 +112,7 @@ has 2 ns against the shift clock on ``core_clk``.
 Insertion is the latest arrival of the rising edge at a register or macro clock pin, counted
 from the block's clock pin with the late derate of 5%. Skew is the spread of the arrivals
 midway between early and late. The figures are those of the released layout, from the
-project's clock tree check on the release build (run 13 of the run records; run 10 gave the
-same).
+project's clock tree check on the release 1.2 build (run 19 of the run records).
 
 .. list-table::
    :header-rows: 1
@@ -127,54 +126,54 @@ same).
      - Shift TT
      - Shift FF
    * - ``core_clk``
-     - 348.0 / 46.8
-     - 262.2 / 35.7
-     - 219.3 / 35.6
-     - 348.0 / 46.8
-     - 262.2 / 35.7
-     - 219.3 / 35.6
+     - 368.1 / 46.9
+     - 278.7 / 44.3
+     - 230.4 / 45.1
+     - 368.1 / 46.9
+     - 278.7 / 44.3
+     - 230.4 / 45.1
    * - ``rx_clk0``
-     - 183.4 / 25.6
-     - 137.6 / 16.4
-     - 112.3 / 16.6
-     - 343.4 / 25.6
-     - 260.5 / 16.4
-     - 213.6 / 16.6
+     - 169.6 / 22.4
+     - 124.3 / 14.1
+     - 99.6 / 9.4
+     - 344.3 / 22.4
+     - 257.1 / 14.1
+     - 208.3 / 9.4
    * - ``rx_clk1``
-     - 168.2 / 8.9
-     - 122.1 / 5.0
-     - 97.8 / 6.0
-     - 312.8 / 8.9
-     - 231.7 / 5.0
-     - 186.9 / 6.0
+     - 167.3 / 10.1
+     - 121.5 / 6.7
+     - 96.9 / 8.1
+     - 334.1 / 10.1
+     - 247.6 / 6.7
+     - 199.3 / 8.1
    * - ``rx_clk2``
-     - 192.8 / 29.8
-     - 136.3 / 20.7
-     - 105.4 / 15.8
-     - 342.3 / 29.8
-     - 250.6 / 20.7
-     - 198.9 / 15.8
+     - 196.5 / 20.4
+     - 138.0 / 12.7
+     - 105.9 / 8.4
+     - 345.5 / 20.4
+     - 250.9 / 12.7
+     - 197.9 / 8.4
    * - ``rx_clk3``
-     - 188.2 / 26.2
-     - 141.1 / 23.7
-     - 115.2 / 22.8
-     - 351.1 / 26.2
-     - 266.8 / 23.7
-     - 219.2 / 22.8
+     - 206.3 / 22.9
+     - 148.8 / 17.4
+     - 120.9 / 17.5
+     - 358.2 / 22.9
+     - 263.8 / 17.4
+     - 214.6 / 17.5
    * - ``cfg_clk``
-     - 147.9 / 4.1
-     - 107.1 / 3.7
-     - 84.0 / 3.6
-     - 326.8 / 4.1
-     - 239.6 / 3.7
-     - 189.2 / 3.6
+     - 146.4 / 4.1
+     - 105.0 / 3.0
+     - 81.6 / 2.3
+     - 338.8 / 4.1
+     - 248.7 / 3.0
+     - 196.7 / 2.3
    * - shift clock, all trees
      - n/a
      - n/a
      - n/a
-     - 351.1 / 51.8
-     - 266.8 / 41.3
-     - 219.3 / 37.2
+     - 368.1 / 46.9
+     - 278.7 / 44.3
+     - 230.4 / 45.1
 
 Each cell gives insertion / skew in ps. In shift every tree hangs from ``core_clk`` through its
 clock mux, so the rx and cfg figures count from ``core_clk``, and the last row judges the shift
@@ -285,22 +284,22 @@ Power
      - Value
      - Source
    * - Whole block, sign-off activity
-     - 231.5 mW
+     - 231.0 mW
      - sign-off power check
    * - of which in the 40 macros
-     - 211.4 mW (91%)
+     - 211.5 mW (92%)
      - sign-off power check
    * - Standard cells, full load (busy window of the workload)
-     - 95.53 mW
+     - 93.11 mW
      - own idle power check
    * - Standard cells, idle (link trained, valid low)
-     - 10.96 mW (11.48%)
+     - 10.69 mW (11.48%)
      - own idle power check
 
 The two checks use different activity, so their standard-cell figures differ. The idle check
 leaves the macros out.
 
-The block's static IR drop is 1.50% on VDD and 1.62% on VSS of the 2.5% per rail that the
+The block's static IR drop is 1.44% on VDD and 1.48% on VSS of the 2.5% per rail that the
 specification allows, in the sign-off run of the released layout at 3.0 mW per 256x128 macro and 1.0 mW per
 64x64. The analysis feeds the grid at micro-bumps on a 50 um square grid per rail, VSS 25 um off
 VDD in both directions, with the first VDD bump at (12.5, 12.5) um and each bump a 16 um pad on
@@ -420,18 +419,25 @@ has no 2:1 mux, so one is built from an AOI22 and an inverter. The flow's cell c
 the closure report list the spares apart from the logic, and the pattern ``spare_*`` selects them
 all, for example to except them from a comparison with the frozen layout.
 
+Revision 0x02 uses 12 of them, six in group 31 for direction 0 and six in group 32 for
+direction 1 (a flip-flop, AOI21, NOR2, OAI21 and two inverters each). Both groups now lack a
+free AOI21, OAI21 and INVx1, so 52 groups keep a free cell of every kind, and no row point is
+farther than 41.1 um from one of them (run record 16).
+
 
 Revision field
 ==============
 
-The low byte of the ID register (0x464C4D01) is the revision, 0x01 in this layout. Each bit
+The low byte of the ID register is the revision, 0x02 in this layout (0x464C4D02) and 0x01
+in the 1.1 layout that it was made from. Each bit
 comes from one of a pair of tie cells, ``u_stats.u_revision.g_bit[i].u_high`` (TIEHIx1) and
 ``.u_low`` (TIELOx1), both placed and kept through every layout step. The bit's net runs from
 the one in use to the ID read logic, and the other's output is open. To change a bit in a
 metal-only revision, the loads of the bit's net are moved to the other cell's output, the old
 net's wires are removed and the touched nets routed again. ``make metal_trial`` does this for
-bit 1 on a copy of the routed layout, together with one spare gate, and
-``make check_revision`` reads the field of a layout and compares it with the RTL's value.
+bit 1 on a copy of the routed layout, together with one spare gate, ``make eco`` moves bits 0
+and 1 for revision 0x02, and ``make check_revision`` (``make eco_revision`` for the ECO) reads
+the field of a layout and compares it with the RTL's value.
 
 
 What the chip must provide

@@ -191,3 +191,14 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - n/a
      - n/a
      - `Gray pointer spread of the 1.1 layout <15_gray_spread.rst>`_
+   * - 18
+     - revision 0x02 ECO on the 1.1 layout, development checkout (27ec69e to 55e0c5a)
+     - ECO layout, its GDS and views, sign-off logic, timing, layout and decks groups
+       without the bench, own ECO checks
+     - +57.6 (ECO stage)
+     - 0
+     - +12.3 (ECO stage, FF)
+     - not read
+     - 0 router, 0 drc
+     - 53,275
+     - `Revision 0x02 as a metal-only ECO <16_eco_rev02.rst>`_
