@@ -202,3 +202,14 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,275
      - `Revision 0x02 as a metal-only ECO <16_eco_rev02.rst>`_
+   * - 19
+     - 669a71a (Release 1.2), a fresh clone's build at 6 threads; release run on 4dff5d1
+     - 1.1 layout, ECO, views, full sign-off of both configurations with ``--record``, then
+       the ECO's ``--release``
+     - +62
+     - 0
+     - +12 (FF, both modes)
+     - not read
+     - 0 router, 0 drc
+     - 53,275
+     - `Release 1.2 <17_release.rst>`_
