@@ -54,7 +54,7 @@ Revision 0x02 bench: CAP_STATUS[25] (trigger taken) in the model and in every st
  
    // Ports
    logic core_clk = 0;
-@@ -497,7 +497,7 @@
+@@ -490,7 +490,7 @@
      expect_reg(st.dir_base(d) + 16'h032, st.model[d].trig_status(), st.model[d].fired ? 32'h03FF_00F1 : 32'h1,
                 $sformatf("dir %0d TRIG_STATUS", d));
      expect_reg(st.dir_base(d) + 16'h030, st.model[d].trig_ctrl, 32'h3, $sformatf("dir %0d TRIG_CTRL", d));
@@ -63,7 +63,7 @@ Revision 0x02 bench: CAP_STATUS[25] (trigger taken) in the model and in every st
    endtask
  
    int capture_words[3] = '{0, 7, 15};
-@@ -1329,7 +1329,7 @@
+@@ -1322,7 +1322,7 @@
  
      // Start and arm on a quiet link
      set_cap_ctrl(d, 1);
@@ -72,7 +72,7 @@ Revision 0x02 bench: CAP_STATUS[25] (trigger taken) in the model and in every st
                 $sformatf("dir %0d CAP_STATUS after a start", d));
      set_trig_ctrl(d, 32'h1);
      for (int k = 0; k < CAP_FLITS; k++) begin
-@@ -1378,7 +1378,7 @@
+@@ -1371,7 +1371,7 @@
      settle(1);
      st.compare_events();
      if (kind == SWEEP_READ)
@@ -81,7 +81,7 @@ Revision 0x02 bench: CAP_STATUS[25] (trigger taken) in the model and in every st
                   $sformatf("dir %0d CAP_STATUS after the flits", d));
      if (kind == SWEEP_STOP && status !== st.model[d].cap_status())
        st.fail($sformatf("dir %0d CAP_STATUS 0x%08h after a stop, model 0x%08h", d, status, st.model[d].cap_status()));
-@@ -1425,6 +1425,9 @@
+@@ -1418,6 +1418,9 @@
        capture_step(d, SWEEP_STOP, step, status[step], beats[step]);
        counted[step] = status[step][21:16];
        taken.push_back(status[step][13:8] == CAP_TRIGGER);
@@ -91,7 +91,7 @@ Revision 0x02 bench: CAP_STATUS[25] (trigger taken) in the model and in every st
        $display("dir %0d stop step %0d: CAP_STATUS 0x%08h, next entry beats %04b", d, step, status[step], beats[step]);
        if (step > 0 && (counted[step] < counted[step - 1] || counted[step] > counted[step - 1] + 1))
          st.fail($sformatf("dir %0d: a later stop counted %0d flits after %0d", d, counted[step], counted[step - 1]));
-@@ -1456,6 +1459,9 @@
+@@ -1449,6 +1452,9 @@
      end
      $display("dir %0d: stop at step %0d in the cycle of the fire, CAP_STATUS 0x%08h, next step 0x%08h", d, fire_step,
               status[fire_step], status[fire_step + 1]);
@@ -101,7 +101,7 @@ Revision 0x02 bench: CAP_STATUS[25] (trigger taken) in the model and in every st
      if (!cut_seen || !post_seen || !trigger_end_seen || fire_step < 3 || fire_step + 3 >= CAP_STEPS)
        st.fail($sformatf("dir %0d: the stops miss a case (cut flit %0d, post-trigger %0d, trigger flit end %0d, fire at step %0d)",
                          d, cut_seen, post_seen, trigger_end_seen, fire_step));
-@@ -1467,7 +1473,7 @@
+@@ -1460,7 +1466,7 @@
        bit after;
        capture_step(d, SWEEP_READ, step, value, unused);
        after = value[1:0] >= 2;
@@ -110,7 +110,7 @@ Revision 0x02 bench: CAP_STATUS[25] (trigger taken) in the model and in every st
            (!after && (value[13:8] != 0 || value[21:16] > CAP_TRIGGER + 1)) ||
            (after && (value[13:8] != CAP_TRIGGER || value[21:16] <= CAP_TRIGGER)))
          st.fail($sformatf("dir %0d CAP_STATUS read 0x%08h around the fire", d, value));
-@@ -1488,6 +1494,8 @@
+@@ -1481,6 +1487,8 @@
        if (step == fire_step)
          $display("dir %0d: start at step %0d in the cycle of the fire, CAP_STATUS 0x%08h after the flits", d, step,
                   value);
