@@ -86,7 +86,6 @@ $(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json tools/synth.tcl constraints/flm_fu
 # ECO's folder after a new 1.1 layout elsewhere. A rule for the 1.1 DEF would
 # let recursive makes, which take no -o, rebuild the flow at their own
 # thread count.
-
 $(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/routed_start.tcl eco/rev02.tcl $(ECO_CASE)
 	mkdir -p $(ECO_DIR)/reports
 	$(FLOW_ENV) THREADS=$(ECO_THREADS) ECO_DIR=$(ECO_DIR) $(if $(ECO_CASE),ECO_CASE=$(ECO_CASE)) \
