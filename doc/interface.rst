@@ -285,8 +285,8 @@ Global registers
    * - 0x0000
      - ID
      - RO
-     - 0x464C4D01 (0x464C4D02 in revision 0x02)
-     - [31:8] 0x464C4D, [7:0] revision (0x01 or 0x02)
+     - 0x464C4D03
+     - [31:8] 0x464C4D, [7:0] revision (see the revision table below)
    * - 0x0001
      - PARAMS
      - RO
@@ -316,8 +316,25 @@ Global registers
 The low byte of ID is the silicon revision. Each of its bits is wired in metal to one of two
 tie cells of its own, a TIEHI and a TIELO that both stay in the layout (``u_stats.u_revision``),
 so a later revision that changes only metal layers also changes the value that software reads.
-The first silicon reads 0x01. Revision 0x02 is a metal-only change of the same layout that adds
-the trigger-taken bit of CAP_STATUS (see capture), and reads 0x02.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Revision
+     - Difference from the one before
+     - How it was made
+   * - 0x01
+     - the first layout
+     - full layout (releases 1.0 and 1.1)
+   * - 0x02
+     - CAP_STATUS[25], trigger taken (see capture)
+     - metal-only change of the 0x01 layout on spare cells, whose two new flip-flops are not
+       scanned (release 1.2)
+   * - 0x03
+     - none in function, 0x02's function with ID 0x464C4D03
+     - new layout with the same outline and pins as 0x02 (release 1.3), in which the trigger-taken
+       flip-flops are in the RTL and in the scan chains
 
 Direction registers
 -------------------

@@ -41,6 +41,7 @@ module flm_capture (
   reg [5:0] write_flit;
   reg       wrapped;
   reg [5:0] trigger_flit;
+  reg       trigger_taken;
   reg [5:0] post_flits;
   reg [5:0] remaining;
   reg       in_flit;
@@ -62,6 +63,7 @@ module flm_capture (
       write_flit <= 6'd0;
       wrapped <= 1'b0;
       trigger_flit <= 6'd0;
+      trigger_taken <= 1'b0;
       post_flits <= 6'd32;
       remaining <= 6'd0;
       in_flit <= 1'b0;
@@ -77,6 +79,7 @@ module flm_capture (
         write_flit <= 6'd0;
         wrapped <= 1'b0;
         trigger_flit <= 6'd0;
+        trigger_taken <= 1'b0;
       end
     end else begin
       if (post_write)
@@ -103,6 +106,7 @@ module flm_capture (
       if (take_trigger) begin
         state <= STATE_POST;
         trigger_flit <= completed_flit;
+        trigger_taken <= 1'b1;
         if (started_after & (post_flits != 6'd0))
           remaining <= post_flits - 6'd1;
         else
@@ -211,7 +215,7 @@ module flm_capture (
     case (creg_addr)
       12'h010: read_data = {31'd0, (state == STATE_RUNNING) | (state == STATE_POST)};
       12'h011: read_data = {26'd0, post_flits};
-      12'h012: read_data = {7'd0, wrapped, 2'd0, write_flit, 2'd0, trigger_flit, 6'd0, state};
+      12'h012: read_data = {6'd0, trigger_taken, wrapped, 2'd0, write_flit, 2'd0, trigger_flit, 6'd0, state};
       12'h013: read_data = {24'd0, read_address};
       default: read_data = 32'd0;
     endcase

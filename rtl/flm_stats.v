@@ -255,7 +255,7 @@ module flm_stats #(
   wire [7:0] revision;
 
   flm_revision #(
-    .VALUE(8'h01)
+    .VALUE(8'h03)
   ) u_revision (
     .revision(revision)
   );
