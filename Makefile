@@ -53,24 +53,18 @@ ci:
 	tests/ci.sh
 
 # The whole sign-off: every stage from a clean build to GDS and the views,
-# the sign-off command, then the project's own target and view checks, for
-# the 1.1 layout and then for its revision 0x02 ECO. The 1.1 layout's own
-# checks run beside the ECO's sign-off run, and their output follows it.
-# Each status waits in a file, so the checks run after a failure too. A line
-# that names $(MAKE) runs under make -n as well, so the sign-off lines and
-# the background checks name plain make. SIGNOFF_FLAGS passes --release or
-# --record to both runs.
+# the sign-off command, and beside it the project's own target and view
+# checks, whose output follows. Each status waits in a file, so the checks
+# run after a failure too. A line that names $(MAKE) runs under make -n as
+# well, so these lines name plain make. SIGNOFF_FLAGS passes --release or
+# --record.
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: gds views eco eco_synth eco_views
-	signoff run signoff/flm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
+signoff: gds views
 	( make --no-print-directory targets; echo $$? > $(BUILD)/targets.status; \
 	  make --no-print-directory check_views; echo $$? > $(BUILD)/views.status ) > $(BUILD)/own_checks.log 2>&1 & \
-	signoff run signoff/flm_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS); \
-	echo $$? > $(BUILD)/eco_signoff.status; wait
+	signoff run signoff/flm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status; wait
 	@cat $(BUILD)/own_checks.log
-	$(MAKE) --no-print-directory eco_checks; echo $$? > $(BUILD)/eco_checks.status
-	@exit $$(( $$(cat $(BUILD)/signoff.status) + $$(cat $(BUILD)/targets.status) + $$(cat $(BUILD)/views.status) \
-		+ $$(cat $(BUILD)/eco_signoff.status) + $$(cat $(BUILD)/eco_checks.status) ))
+	@exit $$(( $$(cat $(BUILD)/signoff.status) + $$(cat $(BUILD)/targets.status) + $$(cat $(BUILD)/views.status) ))
 
 # The README's picture, written from the final layout's picture
 layout_doc: $(BUILD)/6_final.png

@@ -1,4 +1,4 @@
-Revision field 0x03 of the metal-only trial: bit 1 moves to its high tie cell.
+Revision field 0x01 of the metal-only trial: bit 1 moves to its low tie cell.
 
 --- a/rtl/flm_stats.v
 +++ b/rtl/flm_stats.v
@@ -6,8 +6,8 @@ Revision field 0x03 of the metal-only trial: bit 1 moves to its high tie cell.
    wire [7:0] revision;
  
    flm_revision #(
--    .VALUE(8'h01)
-+    .VALUE(8'h03)
+-    .VALUE(8'h03)
++    .VALUE(8'h01)
    ) u_revision (
      .revision(revision)
    );

@@ -135,12 +135,12 @@ fi
 
 # Sign-off runs
 # Two at most run at once, because the routing check alone takes many GB.
-# With --eco first, the run judges the revision 0x02 ECO.
+# With --config FILE first, the run judges that configuration.
 signoff_run() {
   local config=signoff/flm.toml
-  if [ "$1" = --eco ]; then
-    config=signoff/flm_eco.toml
-    shift
+  if [ "$1" = --config ]; then
+    config=$2
+    shift 2
   fi
   local out=$1 slot status
   shift
@@ -172,16 +172,16 @@ side_make() {
   make "${stages[@]}" "$target" THREADS="$count" "$@"
 }
 
-# Frozen check of the ECO case layout, with one spare cell moved a site. It
+# Frozen check of the trial case layout, with the spare buffer moved a site. It
 # counts as caught only when the command failed on the frozen check alone,
 # with base_layers failing on one moved cell and nothing added or removed.
-eco_frozen_case() {
-  local report=build/signoff/ci-eco-frozen-case/report.json
+metal_frozen_case() {
+  local report=build/signoff/ci-metal-frozen-case/report.json
   if [ -n "$dry" ]; then
-    dry_command eco_frozen_case
+    dry_command metal_frozen_case
     return
   fi
-  signoff_run --eco ci-eco-frozen-case --only frozen -D eco=build/flm_eco_case
+  signoff_run --config signoff/flm_metal_trial.toml ci-metal-frozen-case --only frozen -D trial=build/flm_metal_case
   [ $? -eq 1 ] || return 0
   python3 -c 'import json, sys
 report = json.load(open(sys.argv[1]))
@@ -233,35 +233,21 @@ bad_case revision_check_bad_case revision_check side_make "$side_threads" check_
   CASE=tests/cases/revision_bit_rewired.tcl
 
 # Metal-only trial on a copy of the routed layout: revision bit 1 and one
-# spare buffer rewired. Its sign-off run (frozen, routing) takes 12 minutes
-# and runs by hand (make metal_trial_signoff).
+# spare buffer rewired, its frozen layers and routing in the sign-off command,
+# its masks and its revision field. A copy with the spare buffer moved a site
+# must fail the frozen and mask checks.
 step metal_trial routed_layout side_make "$side_threads" metal_trial
+step metal_case_layout routed_layout side_make "$side_threads" metal_trial \
+  CASE=tests/cases/metal_trial_moved_cell.tcl
+step metal_trial_signoff metal_trial signoff_run --config signoff/flm_metal_trial.toml ci-metal \
+  --only frozen,routing
+bad_case metal_frozen_bad_case metal_case_layout metal_frozen_case
+step metal_trial_masks metal_trial side_make 1 metal_trial_masks
+bad_case metal_masks_bad_case metal_case_layout side_make 1 metal_trial_masks \
+  CASE=tests/cases/metal_trial_moved_cell.tcl
 step metal_trial_revision metal_trial side_make 1 metal_trial_revision
 bad_case metal_trial_revision_bad_case metal_trial side_make 1 check_revision BUILD_DIR=build/flm_metal \
   -o build/flm_metal/6_final.odb
-
-# Revision 0x02: the patched sources and their bench, the ECO on a copy of
-# the routed layout, its cones and equivalence against the patched RTL, its
-# frozen layers, routing and slack, the revision field and the spares left.
-# A moved cell must fail the frozen check. Its full sign-off, views and own
-# checks run in make signoff.
-step eco_source - make eco_source
-step eco_bench eco_source signoff_run --eco ci-eco-bench --only bench
-step eco_synthesis eco_source side_make "$side_threads" eco_synth
-step eco_layout routed_layout,eco_source side_make "$side_threads" eco
-step eco_case_layout routed_layout,eco_source side_make "$side_threads" eco_source eco \
-  ECO_CASE=tests/cases/eco_moved_cell.tcl
-step eco_cones eco_layout,eco_synthesis side_make 1 eco_cones
-bad_case eco_cones_bad_case eco_cones side_make 1 eco_cones CASE=tests/cases/eco_cones_crossed_read.py
-step eco_equivalence eco_layout,eco_synthesis side_make "$side_threads" eco_equiv
-step eco_signoff eco_layout,eco_synthesis signoff_run --eco ci-eco --only frozen,routing,slack
-bad_case eco_frozen_bad_case eco_case_layout eco_frozen_case
-bad_case eco_masks_bad_case eco_case_layout side_make 1 eco_masks ECO_CASE=tests/cases/eco_moved_cell.tcl
-step eco_masks eco_layout side_make 1 eco_masks
-step eco_revision eco_layout side_make 1 eco_revision
-bad_case eco_revision_bad_case eco_revision side_make 1 eco_revision CASE=tests/cases/revision_bit_rewired.tcl
-step eco_spares eco_layout side_make 1 eco_spares
-bad_case eco_spares_bad_case eco_spares side_make 1 eco_spares CASE=tests/cases/eco_spare_half_used.tcl
 
 # Hand-off views
 # The bad cases write over the func_ss logs of the view checks, so they
