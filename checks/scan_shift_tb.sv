@@ -38,6 +38,22 @@ module scan_shift_tb;
   int cycles;
   int errors;
 
+  // Flops outside the chains
+  // The tester never loads these flops, so their outputs are forced to new
+  // random values in every shift cycle and no chain may depend on them. The
+  // first stages are 17 per module (two pointers of 7 bits, 2 marker and
+  // 1 overwrite bits), 10 of reset synchronizers and 2 of the register port.
+  localparam int MAX_PLAIN = 1024;
+  localparam int FIRST_STAGES = 4 * 17 + 10 + 2;
+  localparam int GRAY_FIRST_STAGES = 8 * 7;
+  int plain_flops;
+  string plain_name [MAX_PLAIN];
+  string plain_kind [MAX_PLAIN];
+  logic plain_value [MAX_PLAIN];
+  int plain_errors;
+
+  `include "plain_flops.svh"
+
   initial begin
     string path;
     string header;
@@ -68,6 +84,26 @@ module scan_shift_tb;
     $fclose(file);
     cycles += 256;
 
+    // Forced flops
+    begin
+      int first_stages;
+      int gray_first_stages;
+      list_plain_flops();
+      for (int flop = 0; flop < plain_flops; flop++) begin
+        first_stages += (plain_kind[flop] != "other");
+        gray_first_stages += (plain_kind[flop] == "gray");
+      end
+      $display("FIGURE scan_shift_forced_flops %0d", plain_flops);
+      $display("FIGURE scan_shift_forced_first_stages %0d", first_stages);
+      if (plain_flops == 0 || plain_flops > MAX_PLAIN
+          || first_stages != FIRST_STAGES || gray_first_stages != GRAY_FIRST_STAGES) begin
+        $display("FAIL scan shift: %0d first stages (%0d of them Gray) found outside the chains, %0d (%0d) expected",
+                 first_stages, gray_first_stages, FIRST_STAGES, GRAY_FIRST_STAGES);
+        $fatal(1, "first stages missing");
+      end
+      force_plain_flops();
+    end
+
     // Shift
     // Each pattern bit goes in half a period before its rising edge and must
     // come out, inverted where recorded, after exactly the chain's length.
@@ -76,7 +112,17 @@ module scan_shift_tb;
         scan_in[chain] = $urandom_range(0, 1);
         pattern[chain].push_back(scan_in[chain]);
       end
+      for (int flop = 0; flop < plain_flops; flop++)
+        plain_value[flop] = $urandom_range(0, 1);
       #(SHIFT_PERIOD / 2);
+      for (int flop = 0; flop < plain_flops; flop++) begin
+        if (plain_output(flop) !== plain_value[flop]) begin
+          if (plain_errors < 20)
+            $display("plain flop %s cycle %0d: output %b, forced %b", plain_name[flop], cycle,
+                     plain_output(flop), plain_value[flop]);
+          plain_errors++;
+        end
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain]
             && scan_out[chain] !== (pattern[chain][cycle - length[chain]] ^ inverting[chain])) begin
@@ -92,10 +138,11 @@ module scan_shift_tb;
     end
 
     $display("FIGURE scan_shift_errors %0d", errors);
-    if (errors == 0)
-      $display("PASS scan shift through %0d chains, %0d cycles", CHAINS, cycles);
+    if (errors == 0 && plain_errors == 0)
+      $display("PASS scan shift through %0d chains, %0d cycles, %0d flops outside the chains forced",
+               CHAINS, cycles, plain_flops);
     else
-      $error("FAIL scan shift: %0d bits differ", errors);
+      $error("FAIL scan shift: %0d bits differ, %0d forced outputs missed", errors, plain_errors);
     $finish;
   end
 

@@ -32,3 +32,19 @@ set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Gray pointers
+# Hold is not checked from each Gray source into its first stage. The first
+# stages are plain flops outside the chains and feed only their second
+# stages, scan flops that load their scan input while scan_en is high, so a
+# value that a first stage captures in shift is never used. The scan shift
+# check drives every first stage at random in each shift cycle to show it.
+foreach module {0 1 2 3} {
+  set write_source [get_cells "u_front_end${module}*wr_gray*"]
+  set write_first [get_cells "u_buffer${module}*u_wptr_sync*stage1_q*"]
+  set_false_path -hold -from $write_source -to $write_first
+
+  set read_source [get_cells "u_buffer${module}*rd_gray*"]
+  set read_first [get_cells "u_buffer${module}*u_rptr_sync*stage1_q*"]
+  set_false_path -hold -from $read_source -to $read_first
+}
