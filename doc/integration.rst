@@ -262,16 +262,17 @@ everywhere within one 678 ps core cycle.
 
 The lengths are those of the released layout. The scan stage writes them for every run.
 
-Revision 0x02 adds two flip-flops, the trigger-taken bits of CAP_STATUS, which are spare cells
-without a scan input and are left out of the chains, so the chains and their lengths are those
-of revision 0x01. The tester can neither load nor observe these two bits by scan. Faults in
-them and in the three gates of each bit's next-state logic are not covered by scan patterns.
-The two gates of each bit's read term feed the scanned read register of CAP_STATUS[25], but
-one of their inputs is the unscanned bit, so their faults are covered only in part. No test
-pattern generation has been run on either revision. A functional test covers the new bits:
-start a capture, let the trigger fire and read CAP_STATUS (bit 25 at 1), then start again and
-read it at 0.
+The first stages of the synchronizers are not scanned, and in shift their hold from the Gray
+pointer sources is not checked, so a first stage may hold either the old or the new value of
+its source after a shift edge. Pattern generation must treat every first stage
+(``*stage1_q*``) as a non-scan cell of unknown value and mask what its second stage captures
+in a capture cycle. The scan shift check forces every flop outside the chains to random values
+in each shift cycle and finds no chain that depends on them. No capture cycle is simulated,
+and no test pattern generation has been run.
 
+From revision 0x03 the trigger-taken bits of CAP_STATUS are ordinary capture registers and
+are scanned like their neighbours. In revision 0x02 they were spare flip-flops outside the
+chains.
 
 Power
 =====

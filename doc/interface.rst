@@ -159,10 +159,10 @@ logic drive and receive these pins from just outside the block.
    * - ``scan_en``
      - in
      - 1
-     - shift clock
+     - static
      - north
-     - 2 ns (shift)
      -
+     - 1 through shift, changed only while the shift clock is stopped
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16

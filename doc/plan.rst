@@ -586,10 +586,10 @@ estimate of 17,800 um² was about a third high.
      - Size
      - Derivation
    * - core width x height
-     - 364.82 x 226.26 um
+     - 364.88 x 226.26 um
      - (13,725 + 37,453) / 0.62 = 82,545 um²
    * - die width x height
-     - 369.14 x 230.58 um
+     - 369.20 x 230.58 um
      - core and a 2.16 um margin, at 1.6:1
    * - south band
      - 50 um high
@@ -616,8 +616,8 @@ estimate of 17,800 um² was about a third high.
      - 160.3 um wide
      - three pairs back to back from the core edge
    * - centre strip
-     - 44.2 um wide
-     - 364.82 less two directions
+     - 44.3 um wide
+     - 364.88 less two directions
    * - macro keep-out
      - 1.08 um
      - the tap cells' row cut, which doubles as the halo
@@ -852,7 +852,7 @@ AOI22 and an inverter.
      - holds every input of the group low
 
 The groups stand on a grid of 9 columns by 6 rows, 54 groups and 972 cells. A grid cell is
-364.82 / 9 = 40.5 um wide and 226.26 / 6 = 37.7 um high, so a row point lies at most half its
+364.88 / 9 = 40.5 um wide and 226.26 / 6 = 37.7 um high, so a row point lies at most half its
 diagonal, 27.7 um, from the grid point. A grid point that falls on a macro or its halo moves to
 the nearest free place in the rows, and the worst row point of the floorplan is 32.4 um from a
 group. A coarser grid would also meet 50 um (6 by 4 leaves 41.5 um at the corners of its
