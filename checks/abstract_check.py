@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Hold the block's LEF abstract to its final DEF."""
+"""Hold the block's LEF abstract to its final DEF and its pins to the committed assignment."""
 
+import os
 import re
 import sys
 
@@ -9,6 +10,7 @@ SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 GRID_LAYERS = ["M8", "M9"]
 SAMPLE_PITCH = 2.0
 MIN_COVER = 0.99
+PIN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "flm", "pins.txt")
 
 
 def fail(message):
@@ -36,8 +38,10 @@ def read_lef(path, macro):
     for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
         name, pin_body = pin.group(1), pin.group(2)
         direction = re.search(r"DIRECTION\s+(\S+)\s*;", pin_body)
+        use = re.search(r"\bUSE\s+(\S+)\s*;", pin_body)
         pins[name] = {
             "direction": direction.group(1) if direction else None,
+            "use": use.group(1) if use else None,
             "shapes": shapes(pin_body, 1.0, path, name),
         }
 
@@ -126,6 +130,37 @@ def read_def(path):
     return die, pins, layers
 
 
+def read_assignment(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the pin assignment {path}: {error}")
+    release = re.search(r"of release (\S+)", lines[0]) if lines else None
+    if not release:
+        fail(f"{path} does not begin with the line that names its release")
+    pins = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 8:
+            fail(f"cannot read line {number} of {path}: {line}")
+        name, direction, use, layer = words[:4]
+        try:
+            x1, y1, x2, y2 = (float(word) for word in words[4:])
+        except ValueError:
+            fail(f"cannot read line {number} of {path}: {line}")
+        pin = pins.setdefault(name, {"direction": direction.upper(), "use": use.upper(), "shapes": []})
+        pin["shapes"].append((layer, x1, y1, x2, y2))
+    if not pins:
+        fail(f"no pins in {path}")
+    return release.group(1), pins
+
+
+def describe(shape):
+    return f"{shape[0]} ({shape[1]:.3f} {shape[2]:.3f}) ({shape[3]:.3f} {shape[4]:.3f})"
+
+
 def side(shape, width, height):
     layer, x1, y1, x2, y2 = shape
     sides = []
@@ -163,11 +198,13 @@ def cover(rectangles, width, height):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: abstract_check.py LEF DEF")
-    lef_path, def_path = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        fail("usage: abstract_check.py LEF DEF [PIN_TABLE]")
+    lef_path, def_path = sys.argv[1:3]
+    table_path = sys.argv[3] if len(sys.argv) == 4 else PIN_TABLE
     size, lef_pins, obstructions = read_lef(lef_path, "flm")
     die, def_pins, def_layers = read_def(def_path)
+    release, assigned = read_assignment(table_path)
     failed = []
 
     # Outline
@@ -203,6 +240,38 @@ def main():
         print(f"pin shapes: {count:5d} {direction:6s} on {layer}, {edge} edge")
     print(f"pins: {len(def_pins)} in the DEF, {len(lef_pins)} in the LEF, {len(missing)} missing, {len(extra)} extra")
 
+    # Pin assignment
+    # The pins are frozen at the released abstract, so every pin of the LEF,
+    # power straps included, must match its rows in the table shape for shape.
+    unassigned = sorted(set(lef_pins) - set(assigned))
+    absent = sorted(set(assigned) - set(lef_pins))
+    moved = []
+    for name in sorted(set(lef_pins) & set(assigned)):
+        expected = assigned[name]
+        found = lef_pins[name]
+        if (found["direction"] or "").upper() != expected["direction"]:
+            failed.append(f"pin {name}: direction {found['direction']} in the LEF, {expected['direction']} in release {release}")
+        if (found["use"] or "").upper() != expected["use"]:
+            failed.append(f"pin {name}: use {found['use']} in the LEF, {expected['use']} in release {release}")
+        unmatched = [shape for shape in expected["shapes"] if not any(same_shape(shape, other) for other in found["shapes"])]
+        surplus = [shape for shape in found["shapes"] if not any(same_shape(shape, other) for other in expected["shapes"])]
+        if unmatched or surplus or len(found["shapes"]) != len(expected["shapes"]):
+            moved.append(name)
+            if len(moved) <= 10 and unmatched and surplus:
+                failed.append(f"pin {name} moved from release {release}: {describe(unmatched[0])} there, "
+                              f"{describe(surplus[0])} in the LEF")
+            elif len(moved) <= 10:
+                failed.append(f"pin {name} has {len(found['shapes'])} shapes in the LEF, "
+                              f"{len(expected['shapes'])} in release {release}")
+    if len(moved) > 10:
+        failed.append(f"{len(moved) - 10} further pins moved from release {release}")
+    for name in unassigned[:5]:
+        failed.append(f"pin {name} of the LEF has no row in {table_path}")
+    for name in absent[:5]:
+        failed.append(f"pin {name} of release {release} is not in the LEF")
+    print(f"pin assignment of release {release}: {len(assigned)} pins, {len(moved)} moved, "
+          f"{len(absent)} missing from the LEF, {len(unassigned)} not assigned")
+
     # Obstructions
     used = sorted(set(SIGNAL_LAYERS) | (def_layers & set(GRID_LAYERS)), key=lambda name: int(name[1:]))
     pin_shapes = [shape for pin in lef_pins.values() for shape in pin["shapes"]]
@@ -218,9 +287,9 @@ def main():
     for line in failed:
         print(f"FAIL {line}")
     if failed:
-        print(f"FAIL abstract: {len(failed)} differences from the DEF")
+        print(f"FAIL abstract: {len(failed)} differences from the DEF or the pin assignment")
         sys.exit(1)
-    print("PASS abstract: outline, pins and obstructions match the DEF")
+    print(f"PASS abstract: outline, pins and obstructions match the DEF, pins match release {release}")
 
 
 if __name__ == "__main__":

@@ -27,7 +27,7 @@ final_picture: $(BUILD_DIR)/6_final.png
 # Each lists what its stage reads. The kit comes in with the synthesis
 # signature, and the scan reports that the clock and final stages read
 # come with the scan database, from the same run.
-$(BUILD_DIR)/2_floorplan.sig: $(BUILD)/synth.sig $(FLOW_SETUP) $(FLOW_SDC) flow/flm/floorplan.tcl \
+$(BUILD_DIR)/2_floorplan.sig: $(BUILD)/synth.sig $(FLOW_SETUP) $(FLOW_SDC) flow/flm/floorplan.tcl flow/flm/pins.txt \
 		flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 

@@ -129,23 +129,52 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# PHY module m's pins lie on the south edge under its slice, with its
-# clock at the slice centre. Everything else goes north around the centre.
-for {set module 0} {$module < 4} {incr module} {
-  set x0 [expr {$core_left + $module * $slice_width + $module_pin_margin}]
-  set x1 [expr {$core_left + ($module + 1) * $slice_width - $module_pin_margin}]
-  set names [concat [get_ports "phy${module}_*"] [get_ports "rx_rst_n${module}"]]
-  set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $x0 $x1]
-  place_pin -pin_name rx_clk${module} -layer $pin_layer_vertical \
-    -location [list [expr {$core_left + ($module + 0.5) * $slice_width}] 0] -force_to_die_boundary
+# Every signal pin stands where release 1.2's abstract has it. The table
+# was written from that LEF by flow/pins_from_lef.py, and its power rows
+# are the M9 straps that the grid below lays.
+set pin_file flow/flm/pins.txt
+set channel [open $pin_file]
+set pin_rows [split [string trim [read $channel]] \n]
+close $channel
+
+set listed {}
+foreach row $pin_rows {
+  if {[string match "#*" $row]} {
+    continue
+  }
+  if {[llength $row] != 8} {
+    error "cannot read $pin_file: $row"
+  }
+  lassign $row name direction use layer x1 y1 x2 y2
+  if {$use in {power ground}} {
+    continue
+  }
+  set bterm [$block_db findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "$pin_file lists $name, which is no port of the netlist"
+  }
+  if {[dict exists $listed $name]} {
+    error "$pin_file gives $name more than one shape"
+  }
+  if {[string tolower [$bterm getIoType]] ne $direction} {
+    error "$pin_file lists $name as $direction, the netlist as [$bterm getIoType]"
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  dict set listed $name 1
 }
 
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre_x $die_height] -force_to_die_boundary
-place_pin -pin_name cfg_clk -layer $pin_layer_vertical -location [list [expr {$centre_x + 2.0}] $die_height] -force_to_die_boundary
-set north_names [get_ports {evt_* reg_* core_rst_n cfg_rst_n test_mode scan_*}]
-set_io_pin_constraint -pin_names $north_names \
-  -region [format "top:%.3f-%.3f" [expr {$centre_x - $north_pin_span / 2}] [expr {$centre_x + $north_pin_span / 2}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set unlisted {}
+foreach bterm [$block_db getBTerms] {
+  if {![dict exists $listed [$bterm getName]] && [$bterm getSigType] ni {POWER GROUND}} {
+    lappend unlisted [$bterm getName]
+  }
+}
+if {[llength $unlisted]} {
+  error "[llength $unlisted] ports have no row in $pin_file: [lrange $unlisted 0 9]"
+}
+puts "floorplan: [dict size $listed] signal pins from $pin_file"
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -66,12 +66,6 @@ set macro_halo 1.08
 # both halos between them.
 set macro_gap [expr {2 * $macro_halo}]
 
-# Pins
-set pin_layer_vertical M5
-set pin_layer_horizontal M4
-set module_pin_margin 4.0
-set north_pin_span 180.0
-
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad input for check_abstract: the abstract with pin evt_valid moved 1.08 um east."""
+"""Bad input for check_abstract: the abstract with pin evt_valid moved 1.08 um east, off the DEF and the pin assignment."""
 
 import re
 import sys
