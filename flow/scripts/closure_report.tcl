@@ -34,6 +34,7 @@ if {![file exists $final_odb]} {
 set hold_pattern hold*
 set flow_report $build_dir/reports/6_final_timing.rpt
 set stage_defs [list placement $build_dir/3_place.def clock $build_dir/4_cts.def]
+set phy_ports phy*
 
 # Bad inputs replace the settings above.
 if {[info exists ::env(CHECK_CASE)]} {
@@ -588,6 +589,85 @@ if {[dict size $unit_counts]} {
   }
 }
 
+# Hold cells by cause
+# Each endpoint behind a hold cell gets the first cause that fits:
+#   PHY inputs   its worst hold path in either mode starts at a PHY port,
+#                whose minimum input delay is 0 ps
+#   macro pins   it is an SRAM or regfile input, which asks for 50 ps of hold
+#   others       its functional hold path would miss the repair margin
+#                without the delay of its hold cells
+#   shift only   it has no functional hold path, or that path keeps the
+#                margin without its hold cells, so only the shift mode
+#                needed them (scan hops, crossings timed in shift alone)
+# A cell takes the first cause of its endpoints in this order, so it counts
+# as shift only when every endpoint behind it is.
+set phy_inputs [get_ports -quiet $phy_ports -filter "direction == input"]
+if {![llength $phy_inputs]} {
+  fail "no input port matches $phy_ports"
+}
+set cause_order {phy macro others shift}
+set cause_labels {phy "PHY inputs" macro "macro pins" others "others" shift "shift only"}
+set hold_margin 10.0
+
+proc endpoint_cause {endpoint} {
+  global phy_ports scenes hold_margin
+  lassign $endpoint kind object
+  if {$kind eq "port"} {
+    set pin [get_ports $object]
+  } else {
+    if {[[[$object getInst] getMaster] isBlock]} {
+      return macro
+    }
+    set pin [sta::db_to_sta_pin $object]
+  }
+  set worst [worst_hold_to $pin]
+  if {[llength $worst]} {
+    set start [[lindex [[lindex $worst 2] points] 0] pin]
+    if {[is_port $start] && [string match $phy_ports [get_full_name $start]]} {
+      return phy
+    }
+  }
+  set func_path [find_timing_paths -scenes [dict get $scenes func] -path_delay min -to $pin -endpoint_path_count 1]
+  if {![llength $func_path]} {
+    return shift
+  }
+  set hold_delay [lindex [path_depth [lindex $func_path 0]] 3]
+  expr {[ps [expr {[[lindex $func_path 0] slack] - $hold_delay}]] < $hold_margin ? "others" : "shift"}
+}
+
+set cause_counts {}
+set cause_cells {}
+foreach inst $hold_cells {
+  set causes [lmap endpoint [endpoints_of [[$inst findITerm Y] getNet] .] { endpoint_cause $endpoint }]
+  foreach cause $cause_order {
+    if {$cause in $causes} {
+      break
+    }
+  }
+  dict incr cause_counts $cause
+  dict set cause_cells [$inst getName] $cause
+}
+
+say "== hold cells by cause"
+say [format "%-18s %6s   %s" cause cells masters]
+set total 0
+foreach cause $cause_order {
+  set count [expr {[dict exists $cause_counts $cause] ? [dict get $cause_counts $cause] : 0}]
+  set masters {}
+  dict for {name cell_cause} $cause_cells {
+    if {$cell_cause eq $cause} {
+      dict incr masters [[[$block_db findInst $name] getMaster] getName]
+    }
+  }
+  set master_list [lmap {master cells} [lsort -stride 2 -index 1 -integer -decreasing $masters] { string cat "$master $cells" }]
+  say [format "%-18s %6d   %s" [dict get $cause_labels $cause] $count [join $master_list ", "]]
+  incr total $count
+}
+say [format "%-18s %6d" total $total]
+if {$total != [llength $hold_cells]} {
+  fail "hold causes add up to $total, but $final_odb holds [llength $hold_cells] hold cells"
+}
+
 # Causes
 # The worst hold path in either mode to each pin behind a hold cell gives
 # the launch register. Clock arrivals are the middle of early and late, as
@@ -634,7 +714,6 @@ proc mean {values} {
 # One line per group of {cells figures} entries. The last three columns
 # count the pins whose worst path would fail hold without its hold cells,
 # would meet it inside the repair margin, or would keep the margin.
-set hold_margin 10.0
 proc group_line {label entries} {
   global hold_margin
   set cells [tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]]

@@ -3,11 +3,7 @@
 # which keeps their footprint and needs no new routing
 
 source flow/scripts/load.tcl
-source flow/scripts/report.tcl
-load_design 6_final
-source $platform_dir/setRC.tcl
-set rules $platform_dir/rcx_patterns.rules
-read_modes [list extract_parasitics -for_timing -ext_model_file $rules]
+load_routed 6_final
 
 proc power_lines {tag} {
   foreach corner {tt ss} {

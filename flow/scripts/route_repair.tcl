@@ -2,11 +2,7 @@
 # layout
 
 source flow/scripts/load.tcl
-source flow/scripts/report.tcl
-load_design 5_route
-source $platform_dir/setRC.tcl
-set rules $platform_dir/rcx_patterns.rules
-read_modes [list extract_parasitics -for_timing -ext_model_file $rules]
+load_routed 5_route
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
