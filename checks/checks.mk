@@ -5,9 +5,12 @@
 #   gray_buses    tests/cases/checks_gray_buses.tcl   (one pointer bit heavily loaded)
 #   clock_trees   tests/cases/checks_clock_trees.tcl  (one cfg leaf net heavily loaded)
 #                 tests/cases/checks_clock_slew.tcl   (a 40 ps clock-path slew limit)
+#                 tests/cases/checks_clock_limit.tcl  (no clock-path slew limit in the constraints)
+#                 tests/cases/checks_clock_feed.tcl   (the shift clock's feed into a clock mux heavily loaded)
 #   slvt_share    tests/cases/checks_slvt_share.v     (three of four cells SLVT)
 #   idle_power    tests/cases/checks_idle_power.txt   (idle window inside the traffic)
 #   scan_shift    tests/cases/checks_scan_chains.txt  (chain 3 recorded as inverting)
+#                 tests/cases/checks_scan_enable.sed  (a pointer second stage with scan enable low)
 #   four_state    tests/cases/checks_four_state.v     (evt_valid from a flop without reset)
 #   outline       tests/cases/checks_outline_setup.tcl (a square outline at 70%)
 # Run one with CASE=FILE, for example make check_scan_shift CASE=tests/cases/checks_scan_chains.txt.
@@ -31,12 +34,31 @@ $(CHECK_DIR):
 	mkdir -p $@
 
 # Parasitics and cell models shared by the checks
-$(CHECK_DIR)/6_final.spef: $(BUILD)/6_final.def flow/scripts/kit.tcl checks/load_layout.tcl checks/extract.tcl | $(CHECK_DIR)
+# Each has a signature, as the stages do, with the final stage's signature
+# in place of the layout. That file is hashed but never made here, so that
+# the checks keep the layout as built and never re-sign the flow at their
+# own thread count. The extraction runs at 4 threads whatever THREADS is.
+# A final stage that is signed but has not run yet leaves its signature
+# newer than its database. The checks stop there, or they would sign the
+# old layout with the new signature and keep it after the stage has run.
+# The test runs under make -n too, as the signature does.
+layout_current = +@[ ! $(BUILD)/6_final.sig -nt $(BUILD)/6_final.odb ] \
+	|| { echo "FAIL $(BUILD)/6_final.odb is older than its signature: run make gds"; exit 1; }
+
+$(CHECK_DIR)/6_final.spef.sig: flow/flm/setup.tcl flow/scripts/kit.tcl checks/load_layout.tcl checks/extract.tcl FORCE
+	$(layout_current)
+	$(call sign,,$(BUILD)/6_final.sig)
+
+$(CHECK_DIR)/6_final.spef: $(CHECK_DIR)/6_final.spef.sig | $(CHECK_DIR)
 	$(CHECK_ENV) $(PNR) -threads $(THREADS) -exit checks/extract.tcl > $(CHECK_DIR)/extract.log 2>&1 \
 		|| { tail -20 $(CHECK_DIR)/extract.log; rm -f $@; exit 1; }
 
-$(CHECK_DIR)/cells.v: $(BUILD)/6_final.v checks/cell_models.py | $(CHECK_DIR)
-	python3 checks/cell_models.py $(BUILD)/6_final.v $@ $(KIT_LIBS)
+$(CHECK_DIR)/cells.v.sig: checks/cell_models.py FORCE
+	$(layout_current)
+	$(call sign,,$(BUILD)/6_final.sig)
+
+$(CHECK_DIR)/cells.v: $(CHECK_DIR)/cells.v.sig | $(CHECK_DIR)
+	python3 checks/cell_models.py $(BUILD)/6_final.v $@ $(KIT_LIBS) || { rm -f $@; exit 1; }
 
 check_gray_buses: $(CHECK_DIR)/6_final.spef
 	@status=0; $(CHECK_ENV) $(if $(CASE),CHECK_CASE=$(CASE)) $(PNR) -threads $(THREADS) -exit checks/gray_buses.tcl \
@@ -66,20 +88,30 @@ BENCH_SOURCE ?= .
 POWER_SOURCES := macros/fakeram_256x128.v macros/fakeregfile_64x64.v $(BUILD)/6_final.v \
   $(BENCH_SOURCE)/model/flm_model.sv $(BENCH_SOURCE)/tb/flm_bench.sv $(BENCH_SOURCE)/tb/flm_tb.sv checks/idle_power_tb.sv
 
-$(POWER_BENCH): $(CHECK_DIR)/cells.v $(POWER_SOURCES)
+# The netlist comes in with the cell models' signature. The simulator keeps
+# a bench whose sources it finds unchanged, so the bench is touched to stand
+# newer than its signature.
+$(CHECK_DIR)/power_bench.sig: $(CHECK_DIR)/cells.v.sig $(filter-out $(BUILD)/6_final.v,$(POWER_SOURCES)) FORCE
+	$(call sign)
+
+$(POWER_BENCH): $(CHECK_DIR)/power_bench.sig | $(CHECK_DIR)/cells.v
 	mkdir -p $(CHECK_DIR)/power
 	$(VERILATOR) --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
 		--x-initial unique --x-assign unique --timescale 1ns/1ps -j $(THREADS) --build-jobs $(THREADS) -O1 \
 		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module idle_power_tb \
 		-Mdir $(CHECK_DIR)/power/obj $(CHECK_DIR)/cells.v $(POWER_SOURCES) > $(CHECK_DIR)/power/build.log 2>&1 \
 		|| { tail -20 $(CHECK_DIR)/power/build.log; exit 1; }
+	touch $@
 
 check_idle_power: $(POWER_BENCH) $(CHECK_DIR)/6_final.spef
 	@$(CHECK_ENV) checks/idle_power.sh $(POWER_BENCH) $(CHECK_DIR) $(CASE)
 
+# A scan shift case is either a chains file or a sed script (.sed) that
+# edits a copy of the netlist.
 check_scan_shift: $(CHECK_DIR)/cells.v
 	@tools/scan_shift.sh $(BUILD)/6_final.v $(CHECK_DIR)/cells.v \
-		$(or $(CASE),$(BUILD)/reports/scan_chains.txt) $(CHECK_DIR)/scan_shift
+		$(or $(filter-out %.sed,$(CASE)),$(BUILD)/reports/scan_chains.txt) $(CHECK_DIR)/scan_shift \
+		$(filter %.sed,$(CASE))
 
 check_four_state: $(CHECK_DIR)/cells.v
 	@tools/four_state.sh $(or $(CASE),$(BUILD)/6_final.v) $(CHECK_DIR)/cells.v $(CHECK_DIR)/four_state

@@ -16,14 +16,26 @@ views: $(VIEWS_DIR)/flm.gds $(VIEW_MODELS) $(VIEW_SDCS)
 
 # One session a corner and mode. The functional session also writes the
 # corner's parasitics, and the one at SS the abstract and netlist.
+# Each view has a signature, as the stages do, with the final stage's
+# signature in place of the layout, which is an order-only prerequisite so
+# that its date counts for nothing. The thread count is left out, because a
+# session at 4 threads wrote the same files as one at 6.
 define view_rules
-$(VIEWS_DIR)/flm_$(1)_$(2).lib: $(BUILD_DIR)/6_final.odb flow/scripts/kit.tcl flow/scripts/views.tcl $(VIEWS_HOOK) $(MODE_SDC)
+$(VIEWS_DIR)/flm_$(1)_$(2).lib.sig: flow/flm/setup.tcl flow/scripts/kit.tcl flow/scripts/views.tcl $(VIEWS_HOOK) \
+		$(MODE_SDC) FORCE | $(BUILD_DIR)/6_final.odb
+	$$(call sign,VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_HOOK=$(VIEWS_HOOK),$(BUILD_DIR)/6_final.sig)
+
+$(VIEWS_DIR)/flm_$(1)_$(2).lib: $(VIEWS_DIR)/flm_$(1)_$(2).lib.sig
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PNR) -threads $(THREADS) -exit flow/scripts/views.tcl \
 		> $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1)_$(2).log; exit 1; }
 
 # Plain constraints, timed in the sign-off timer on the corner's parasitics
-$(VIEWS_DIR)/flm_$(1)_$(2).sdc: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/flm_func_$(2).lib flow/scripts/handoff_sdc.tcl $(MODE_SDC)
+$(VIEWS_DIR)/flm_$(1)_$(2).sdc.sig: $(VIEWS_DIR)/flm_func_$(2).lib.sig flow/flm/setup.tcl flow/scripts/kit.tcl \
+		flow/scripts/handoff_sdc.tcl $(MODE_SDC) FORCE
+	$$(call sign,VIEW_MODE=$(1) VIEW_CORNER=$(2))
+
+$(VIEWS_DIR)/flm_$(1)_$(2).sdc: $(VIEWS_DIR)/flm_$(1)_$(2).sdc.sig | $(VIEWS_DIR)/flm_func_$(2).lib
 	$(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(OPENROAD) -threads $(THREADS) -no_init -exit flow/scripts/handoff_sdc.tcl \
 		> $(VIEWS_DIR)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$(1)_$(2).log; exit 1; }
 endef
@@ -31,9 +43,12 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 $(VIEWS_DIR)/flm.lef $(VIEWS_DIR)/flm.v: $(VIEWS_DIR)/flm_func_ss.lib
 
-$(VIEWS_DIR)/flm.gds: $(BUILD_DIR)/6_final.gds
+$(VIEWS_DIR)/flm.gds.sig: FORCE | $(BUILD_DIR)/6_final.gds
+	$(call sign,,$(BUILD_DIR)/6_final_gds.sig)
+
+$(VIEWS_DIR)/flm.gds: $(VIEWS_DIR)/flm.gds.sig
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(BUILD_DIR)/6_final.gds $@
 
 # Checks of the views against the final layout, each on every mode and
 # corner. They read the views and never rebuild them. With CASE, the named
@@ -87,8 +102,7 @@ check_abstract:
 # The abstract, the six models and the six plain constraint files are
 # committed in views/, and the sign-off's rebuilt check compares them with
 # the ones just built.
-# The 1.1 layout's views stand in views/rev01, and the ECO's in views/.
-RELEASE_VIEWS_DIR ?= views/rev01
+RELEASE_VIEWS_DIR ?= views
 release_views:
 	@for file in flm.lef $(notdir $(VIEW_MODELS) $(VIEW_SDCS)); do \
 	  test -s $(VIEWS_DIR)/$$file || { echo "FAIL no $(VIEWS_DIR)/$$file: run make views"; exit 1; }; \
