@@ -5,21 +5,20 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 read_sdc constraints/flm_$mode.sdc
 set_propagated_clock [all_clocks]
+set sdc_files [list constraints/flm_$mode.sdc constraints/flm_common.sdc]
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
+  lappend sdc_files $::env(CHECK_CASE)
 }
 
 set max_insertion 380
 set max_skew 60
 
 # Clock slew limit
-# Only a set_max_transition with -clock_path sets one. A line that names
-# -clock_path but gives no plain number is refused rather than skipped.
+# Only a set_max_transition with -clock_path sets one, and constraints
+# without one fail. A line that names -clock_path but gives no plain
+# number is refused rather than skipped.
 set max_slew {}
-set sdc_files [list constraints/flm_$mode.sdc constraints/flm_common.sdc]
-if {[info exists ::env(CHECK_CASE)]} {
-  lappend sdc_files $::env(CHECK_CASE)
-}
 foreach sdc $sdc_files {
   set file [open $sdc]
   foreach line [split [read $file] "\n"] {
@@ -176,10 +175,62 @@ if {$worst_insertion > $max_insertion || $worst_skew > $max_skew} {
 }
 
 # Clock slew
-# Every pin of every tree net is read, from the port to the sinks.
+# Every pin of every tree net is read, from the port to the sinks. The
+# trees stop at the clock muxes, so the nets that feed each mux input are
+# followed back through buffers to their port as well.
+proc feed_nets {net} {
+  global feeds
+  if {[info exists feeds([$net getName])]} {
+    return $feeds([$net getName])
+  }
+  set reached 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(core_clk|cfg_clk|rx_clk\d)$} [$bterm getName]]} {
+      set reached 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set input [clock_input $inst]
+      if {$input ne "NULL" && [$input getNet] ne "NULL" && [feed_nets [$input getNet]]} {
+        set reached 1
+      }
+    }
+  }
+  set feeds([$net getName]) $reached
+  return $reached
+}
+
+set slew_nets [array names net_domains]
+set block_db [ord::get_db_block]
+foreach mux [concat [lmap module {0 1 2 3} { string cat u_rx_clk_mux $module .u_mux }] u_cfg_clk_mux.u_mux] {
+  set inst [$block_db findInst $mux]
+  if {$inst eq "NULL"} {
+    fail "no clock mux $mux"
+  }
+  set fed 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [feed_nets [$iterm getNet]]} {
+      incr fed
+    }
+  }
+  if {$fed != 2} {
+    fail "$mux has $fed inputs fed from a clock port, not 2"
+  }
+}
+foreach name [array names feeds] {
+  if {$feeds($name)} {
+    lappend slew_nets $name
+  }
+}
+
 set worst_slew 0
 set worst_pin none
-foreach name [array names net_domains] {
+foreach name [lsort -unique $slew_nets] {
   foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
     foreach property {slew_max_rise slew_max_fall} {
       set slew [get_property $pin $property]
@@ -195,7 +246,8 @@ foreach name [array names net_domains] {
 }
 puts [format "FIGURE clock_slew_%s_%s_ps %.1f" $mode $corner $worst_slew]
 if {$max_slew eq ""} {
-  puts "clock slew: no clock-path limit in the constraints, worst $worst_pin"
+  puts "FAIL clock slew $mode $corner at $worst_pin: no clock-path limit in [join $sdc_files {, }]"
+  set failed 1
 } elseif {$worst_slew > $max_slew} {
   puts "FAIL clock slew $mode $corner at $worst_pin: at most $max_slew ps"
   set failed 1

@@ -663,7 +663,11 @@ Pins and layers
      - event port, register port, resets and test pins within 180 um around the centre,
        ``core_clk`` at the centre and ``cfg_clk`` 2 um east of it
 
-Pins are on M5. The router uses M2 to M7 for signals and M4 to M7 for clocks, inside the
+Pins are on M5. The pin placer chose the positions within these regions once, for release 1.1,
+and release 1.2 kept that abstract. From release 1.3 every pin is placed from a table written
+once from the 1.2 abstract (``flow/flm/pins.txt``, by ``flow/pins_from_lef.py``), so a new
+layout keeps each pin's layer and rectangle and the chip needs no new pin routes. The abstract
+check holds each new LEF to that table. The router uses M2 to M7 for signals and M4 to M7 for clocks, inside the
 specification's M1 to M7. The macros block M1 to M4 only, so the 512-bit beats run north over
 them on M5 and M7 with M6 across, and each half of the block offers about 3,750 M5 and 2,850 M7
 tracks for about 1,100 vertical beat wires per direction.
@@ -797,6 +801,54 @@ modes, root gates included. ``core_clk`` enters at the north centre and runs as 
 M7 down the centre strip and across the block to the eight root gates and to the deskew and buffer
 read sides in the south band, about 410 um from the pin at the far corners. The receive trees are
 small and local to their slices.
+
+Clock slew
+----------
+
+Every pin of every clock tree, from the clock ports through the muxes, gates and buffers to the
+register and macro clock pins, is held to 100 ps in both modes and at every corner. We take the
+limit from the core period. A clock edge of about 15% of the 678 ps period (102 ps) costs a
+register about 14 ps of clock-to-output against a sharp edge, which the 40 ps setup target can
+carry, while a slower one would eat into it quickly. The limit also keeps every clock pin in
+the lower half of the range that the flops and macros are characterized for, so their tables
+are read inside their measured points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Item
+     - Figure
+     - Source
+   * - clock pin of the DFF, SDF and ICG cells, table range
+     - 5 to 320 ps
+     - Liberty index, every Vt and corner
+   * - the same pins, max_transition
+     - 320 ps
+     - Liberty, every Vt and corner
+   * - ``clk`` of fakeram_256x128, ``wclk`` and ``rclk`` of fakeregfile_64x64
+     - 9 to 227 ps
+     - Liberty index and default max_transition
+   * - SDFHx1 clock to QN at SS, 1.44 fF
+     - 91, 105, 114 ps
+     - at 40, 100 and 149 ps clock slew
+   * - SDFHx1 setup at SS, 40 ps data slew
+     - 33, 25 ps
+     - at 40 and 100 ps clock slew
+
+The macros' timing tables are flat in clock slew, so their model says nothing about a slow edge,
+and we keep their clock pins at less than half the 227 ps that the model was made for. The
+slowest edges are at SS, so the limit binds there. On the release 1.2 layout the worst pin read
+149 ps at SS, 106 ps at TT and 85 ps at FF, at the input of a macro clock buffer that hung on the
+``rx_clk2`` mux's output, which would not pass. Note that the sign-off's own clock check is a
+different one, 60 ps at register clock pins at TT only.
+
+The tree builder aims at 80 ps, which leaves a fifth of the limit for the routed wires. The
+macro clock buffers hang on the trees after they are built, each on the net where its macro's
+edge comes nearest 35 ps ahead of the latest register of its clock, and a tree driver whose net
+then has an edge over 80 ps on the estimated wires is upsized. A mux or a clock gate never drives
+a macro buffer itself, and a BUFx16f of its own stands in between where one would
+(``flow/flm/clock.tcl``).
 
 Spare cells
 -----------

@@ -220,6 +220,9 @@ step routed_layout placement make gds THREADS="$threads"
 step routed_signoff routed_layout signoff_run ci-routed --only routing,slack
 step final_equivalence routed_layout side_make "$side_threads" equiv_final
 step target_checks routed_layout side_make "$side_threads" targets
+bad_case scan_shift_bad_case target_checks side_make 1 check_scan_shift CASE=tests/cases/checks_scan_enable.sed
+bad_case clock_feed_bad_case target_checks side_make "$side_threads" check_clock_trees \
+  CASE=tests/cases/checks_clock_feed.tcl
 step floorplan_check routed_layout side_make 1 check_floorplan
 bad_case floorplan_check_bad_case floorplan_check env CHECK_SETUP=tests/cases/floorplan_top_layer_m8.tcl \
   CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
@@ -260,6 +263,8 @@ bad_case view_model_bad_case view_checks side_make "$side_threads" check_models 
   CASE=tests/cases/views_model_shifted_arc.py
 bad_case view_abstract_bad_case view_checks side_make "$side_threads" check_abstract \
   CASE=tests/cases/views_abstract_moved_pin.py
+bad_case view_abstract_use_bad_case view_abstract_bad_case side_make "$side_threads" check_abstract \
+  CASE=tests/cases/views_abstract_clock_use.py
 
 wait
 

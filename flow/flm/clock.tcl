@@ -4,6 +4,7 @@ set block_db [ord::get_db_block]
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 35
+set clock_slew_aim 80
 
 # Clock wires
 # The trees are routed on M4 to M7, mostly M5, so their estimate takes M5
@@ -39,10 +40,13 @@ puts "clock: [llength $macro_clock_pins] macro clock pins taken off"
 # centre and feeds the free-running core registers and the root clock gates
 # of format, mirror, trigger and capture; each rx tree stays in its slice
 # behind its clock mux, and cfg_clk feeds the register port.
+# The tree aims at 80 ps edges, which leaves a fifth of the constraints'
+# 100 ps clock-path limit for the routed wires. Aimed at the limit itself,
+# nets came out of routing at up to 100 ps before any macro hung on them.
 # Leaf clusters of up to 40 sinks within 80 um. With the default clusters
 # the core tree had one more level above the root gates, and its latest
 # register at the slow corner came at 394 ps, over the 380 ps limit.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_slew_aim \
   -max_skew $clock_max_skew -apply_ndr root_only -sink_clustering_size 40 -sink_clustering_max_diameter 80
 report_cts -out_file $build_dir/reports/4_cts_tree.rpt
 
@@ -94,61 +98,68 @@ proc input_net {inst} {
 }
 
 # A macro clock pin loads as much as a dozen registers, so it gets a strong
-# buffer of its own. The buffer hangs two levels above the nearest leaf,
-# so that the macro sees its edge a little ahead of the registers around
-# it, and the macro inputs need about 50 ps of hold. It stands halfway
-# between the upper buffer and the macro's pin. Beside the upper buffer,
-# the long wire behind it clocked a fakeram 60 ps after its registers, and
-# the clock stage needed 800 more hold buffers. At the pin, the wire
-# loaded the upper net and raised the registers' insertion at the slow
-# corner by 16 ps, to within 1 ps of the limit.
+# buffer of its own, which stands halfway between the driver of the net it
+# hangs on and the macro's pin. Beside the driver, the long wire behind it
+# clocked a fakeram 60 ps after its registers, and the clock stage needed
+# 800 more hold buffers. At the pin, the wire loaded the upper net.
+#
+# The macro should see its edge ahead of the registers, since its inputs
+# need about 50 ps of hold, but the skew limit counts it. The buffer climbs
+# from the nearest leaf's parent net one buffer level at a time while the
+# macro's edge, estimated as the upper driver's arrival and macro_path,
+# stays within macro_lead of the latest register of its clock. macro_path
+# is the macro buffer and its wires at the slow corner, 55 to 83 ps from the
+# driver to the pin on a routed trial. A fixed two levels served in release
+# 1.1, but in a shallower tree they reached a trunk net of 20 loads, where
+# 28 macros came over 47 ps early and their wires gave the trunk a 136 ps
+# edge.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set rehung 0
-set core_macro_buffers {}
-set rx_macro_buffers {}
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance inf
-  foreach leaf [leaf_nets $net 0] {
-    lassign [[driver_of_net $leaf] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    $iterm connect $net
-    continue
-  }
-  set parent [input_net [[driver_of_net $best] getInst]]
-  set upper [[driver_of_net $parent] getInst]
-  set location [list $pin_x $pin_y]
-  if {[string match BUF* [[$upper getMaster] getName]]} {
-    set parent [input_net $upper]
-    lassign [$upper getLocation] upper_x upper_y
-    set location [list [expr {round(($upper_x + $pin_x) / 2.0)}] [expr {round(($upper_y + $pin_y) / 2.0)}]]
-  }
-  set name "clkbuf_macro_[incr rehung]"
-  set buffer [odb::dbInst_create $block_db $macro_buffer $name]
-  set macro_net [odb::dbNet_create $block_db "${name}_out"]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $macro_net
-  $iterm connect $macro_net
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells $name]
-  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  if {[[$iterm getMTerm] getName] ne "wclk"} {
-    lappend core_macro_buffers [list $buffer $pin]
-  } elseif {[regexp {^u_buffer(\d)} $pin -> module]} {
-    lappend rx_macro_buffers [list $buffer $pin u_rx_clk_mux$module.u_mux]
-  }
+set macro_lead 35.0
+set macro_path 62.0
+
+proc pin_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
 }
-puts "clock: $rehung of [llength $macro_clock_pins] macro clock pins buffered from the register trees"
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_arrival {net} {
+  pin_arrival [pin_name [driver_of_net $net]]
+}
+
+proc buffer_driven {net} {
+  set driver [driver_of_net $net]
+  expr {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]}
+}
+
+# Feeds
+# A clock mux or gate never drives macro buffers. The rx_clk2 mux's AO22x2
+# drove its tree's root, a clock gate and four macro buffers with their
+# wires at a 149 ps edge at the slow corner, so macro buffers on such a net
+# hang from one BUFx16f of their own beside its driver.
+set feed_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set macro_feeds [dict create]
+
+proc macro_feed {net} {
+  global block_db feed_buffer macro_feeds
+  set name [$net getName]
+  if {[dict exists $macro_feeds $name]} {
+    return [dict get $macro_feeds $name]
+  }
+  set feed_name "clkbuf_macro_feed_[expr {[dict size $macro_feeds] + 1}]"
+  set feed [odb::dbInst_create $block_db $feed_buffer $feed_name]
+  set feed_net [odb::dbNet_create $block_db "${feed_name}_out"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $net
+  [$feed findITerm Y] connect $feed_net
+  $feed setLocation {*}[[[driver_of_net $net] getInst] getLocation]
+  $feed setPlacementStatus PLACED
+  set_dont_touch [get_cells $feed_name]
+  dict set macro_feeds $name $feed
+  return $feed
+}
 
 # Clock arrivals at the slow corner
 # The stage loads every corner, so a late arrival is the slow corner's. The
@@ -179,16 +190,127 @@ proc span_centre {arrivals} {
   expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
 }
 
-proc pin_arrival {pin} {
-  get_property [get_pins $pin] arrival_max_rise
+# Each macro's edge is aimed at macro_lead ahead of the latest register of
+# its clock, the core clock or, for a regfile's write clock, its module's rx
+# clock.
+set rx_and_cfg {rx_clk0 rx_clk1 rx_clk2 rx_clk3 cfg_clk}
+estimate_parasitics -placement
+set latest_register(core_clk) [tcl::mathfunc::max {*}[sink_arrivals core_clk $rx_and_cfg 0]]
+foreach module {0 1 2 3} {
+  set latest_register(rx_clk$module) [tcl::mathfunc::max {*}[sink_arrivals rx_clk$module {} 0]]
 }
+
+set rehung 0
+set core_macro_buffers {}
+set rx_macro_buffers {}
+set macro_parents [dict create]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach leaf [leaf_nets $net 0] {
+    lassign [[driver_of_net $leaf] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    $iterm connect $net
+    continue
+  }
+  set pin [pin_name $iterm]
+  set clock core_clk
+  if {[[$iterm getMTerm] getName] eq "wclk" && [regexp {^u_buffer(\d)} $pin -> module]} {
+    set clock rx_clk$module
+  }
+  set target [expr {$latest_register($clock) - $macro_lead}]
+  set parent [input_net [[driver_of_net $best] getInst]]
+  while {[buffer_driven $parent]} {
+    set above [input_net [[driver_of_net $parent] getInst]]
+    if {![buffer_driven $above] || [driver_arrival $above] + $macro_path < $target} {
+      break
+    }
+    set parent $above
+  }
+  if {![buffer_driven $parent]} {
+    set parent [[[macro_feed $parent] findITerm Y] getNet]
+  }
+  dict set macro_parents [$parent getName] $parent
+  lassign [[[driver_of_net $parent] getInst] getLocation] upper_x upper_y
+  set location [list [expr {round(($upper_x + $pin_x) / 2.0)}] [expr {round(($upper_y + $pin_y) / 2.0)}]]
+  set name "clkbuf_macro_[incr rehung]"
+  set buffer [odb::dbInst_create $block_db $macro_buffer $name]
+  set macro_net [odb::dbNet_create $block_db "${name}_out"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
+  if {$clock eq "core_clk"} {
+    lappend core_macro_buffers [list $buffer $pin]
+  } else {
+    lappend rx_macro_buffers [list $buffer $pin u_rx_clk_mux$module.u_mux]
+  }
+}
+puts "clock: $rehung of [llength $macro_clock_pins] macro clock pins buffered from the register trees, [dict size $macro_feeds] feeds"
+
+# Drivers of the macro buffers
+# The tree builder sized each driver for its own loads. A driver whose net
+# now has a pin over macro_slew_aim on the estimated wires is upsized, one
+# size at a time, which keeps its place and its tree.
+set macro_slew_aim 80.0
+
+proc net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max_rise])}]
+  }
+  return $worst
+}
+
+set upsized 0
+while {1} {
+  estimate_parasitics -placement
+  set swapped 0
+  dict for {name net} $macro_parents {
+    set driver [[driver_of_net $net] getInst]
+    set size [lsearch $clock_buffers [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_buffers] - 1 || [net_slew $net] <= $macro_slew_aim} {
+      continue
+    }
+    set touch [$driver isDoNotTouch]
+    if {$touch} {
+      unset_dont_touch [get_cells [$driver getName]]
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+    if {$touch} {
+      set_dont_touch [get_cells [$driver getName]]
+    }
+    incr swapped
+  }
+  if {$swapped == 0} {
+    break
+  }
+  incr upsized $swapped
+}
+puts "clock: $upsized upsizes of the macro buffers' drivers"
 
 # Macro clock floor
 # The macros see their edge ahead of the registers, which saves hold
 # buffers at their inputs, but the skew limit counts them. A macro whose
 # edge comes more than 47 ps (45 ps between early and late) before the
-# latest core register gets a weaker clock buffer, one size at a time.
-set rx_and_cfg {rx_clk0 rx_clk1 rx_clk2 rx_clk3 cfg_clk}
+# latest core register gets a slower clock buffer, a BUFx6f and then a
+# BUFx8, which is slower than the BUFx6f at a macro pin. A BUFx4f would be
+# slower still, but its edge at the macro's 25 fF reached 100 ps at the slow
+# corner, the clock-path limit.
 estimate_parasitics -placement
 set macro_floor [expr {[tcl::mathfunc::max {*}[sink_arrivals core_clk $rx_and_cfg 0]] - 47.0}]
 
@@ -206,7 +328,7 @@ proc macro_arrival {entry} {
 
 proc weaken_early_macros {entries floor} {
   set weakened 0
-  foreach weaker {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} {
+  foreach weaker {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
     set swapped 0
     foreach entry $entries {
       set buffer [lindex $entry 0]
