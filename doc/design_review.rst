@@ -418,3 +418,91 @@ directions.
      - minor
      - One paragraph states all three (the port serves one transfer at a time).
      - revision 0x02 bench, incomplete trigger flit and fire in done
+
+
+Release 1.3
+===========
+
+Before the base-layer respin of release 1.3, a review that saw the specification, the plan, the
+interface description and the planned changes (the shift-mode hold exception on the Gray
+crossings, pins held to the 1.2 abstract, the trigger-taken flip-flops in the RTL and in the
+chains, a clock-path transition limit) reported the ten faults below, each with its failing
+case. Rows R1 to R10 give the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With shift hold unchecked from the Gray sources, a first stage may take the source's new
+       value at the last shift edge. A capture cycle then loads it into the second stage, so a
+       pattern tool that predicts non-scan flops from the load would expect the wrong bit.
+     - moderate
+     - The integration notes tell pattern generation to treat every first stage as an unknown
+       non-scan cell and to mask what its second stage captures. No capture cycle is simulated.
+     - integration notes, Test mode and scan (text only, no run)
+   * - R2
+     - The clock slew check followed the trees from the clock muxes down only, so a slow edge on
+       a mux input or on the shift clock's feed to it passed unseen.
+     - moderate
+     - The check also reads every net from each mux input back to its port, and fails where a
+       mux has other than two fed inputs.
+     - ``checks_clock_feed.tcl`` (551.8 ps on the loaded feed fails)
+   * - R3
+     - The 1.2 layout's worst clock pin, 149 ps at SS, was a macro clock buffer on the rx_clk2
+       mux's AO22x2 output, which a 100 ps limit fails. The clock stage checked only the macro
+       buffers' own outputs.
+     - major
+     - A mux or clock gate never drives a macro buffer, and tree drivers are upsized where the
+       macro buffers push an estimated edge over 80 ps. The check reads every tree pin.
+     - clock tree check at SS, TT and FF in both modes on the release layout
+   * - R4
+     - The 100 ps limit did not follow from the derivation, since neither characterized range
+       (5 to 320 ps, 9 to 227 ps) gives it, and no document said what edge the chip must
+       deliver at the clock pins.
+     - minor
+     - The plan derives the limit from the period (15%, and the clock-to-output it costs) and
+       keeps the ranges as a bound. The integration notes name the driver that the constraints
+       assume at the clock pins.
+     - plan, Clock slew; integration notes, Clocks and port budgets
+   * - R5
+     - A new layout changes every chain's contents and the lengths of chains 0 and 10, so the
+       1.2 chain table and patterns no longer hold.
+     - moderate
+     - The chain table is written again from the release layout's scan report.
+     - integration notes, Test mode and scan
+   * - R6
+     - The shift constraints claimed a random drive of the first stages that the scan shift check
+       did not yet make.
+     - minor
+     - The check and its bad case landed in the same commit as the exception.
+     - ``checks_scan_enable.sed`` (136 bits wrong)
+   * - R7
+     - The port table gave ``scan_en`` a 2 ns shift budget, though both modes hold it constant and
+       no run times a change of it.
+     - minor
+     - ``scan_en`` is static in the port table, changed only with the shift clock stopped.
+     - interface, Ports (text)
+   * - R8
+     - "Same outline and pins" could be read as the same views, but the models, parasitics and
+       hand-off constraints of a new layout differ.
+     - minor
+     - The integration notes say that every view except the abstract's pins is new.
+     - integration notes, Hand-off views
+   * - R9
+     - The plan gave a core width of 364.82 um and a die of 369.14 um, where the floorplan fixes
+       364.878 and 369.198 um.
+     - minor
+     - The plan gives 364.88 and 369.20 um.
+     - outline check
+   * - R10
+     - The abstract check read each pin's use from the assignment but never compared it, so a
+       clock pin's use could change unseen.
+     - minor
+     - The check compares direction, use, layer and rectangle.
+     - ``views_abstract_clock_use.py``

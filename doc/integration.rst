@@ -109,6 +109,11 @@ given below.
 Every hold budget is 0. In scan shift every input and output, the idle clock pins included,
 has 2 ns against the shift clock on ``core_clk``.
 
+The constraints drive each clock pin from a BUFx8 beside the block, and every pin of the trees
+inside is held to a 100 ps edge in both modes and at every corner. The chip's clock buffers
+must give an edge at the pins no slower than that BUFx8 does, or the trees' first stages will
+see a slower edge than the block was timed with.
+
 Insertion is the latest arrival of the rising edge at a register or macro clock pin, counted
 from the block's clock pin with the late derate of 5%. Skew is the spread of the arrivals
 midway between early and late. The figures are those of the released layout, from the
@@ -344,7 +349,10 @@ the constraints, the models and the abstract to the layout (``checks/README.rst`
      - the hand-off constraints of each mode at each corner
 
 The LEF, the six models and the six hand-off constraint files are released in ``views/`` by
-``make release_views``, and the sign-off compares them with a fresh build.
+``make release_views``, and the sign-off compares them with a fresh build. From release 1.3 the
+pins stand where the 1.2 abstract has them, so the LEF's pins equal 1.2's, but every other view
+belongs to the new layout and replaces the earlier one, the models, parasitics and hand-off
+constraints above all.
 
 The block keeps two families of constraints. The project's own, ``constraints/flm_func.sdc``
 and ``constraints/flm_shift.sdc`` with ``constraints/flm_common.sdc``, count every port budget
