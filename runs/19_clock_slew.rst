@@ -16,7 +16,7 @@ What was tried
 Each trial is a full build at 6 threads from synthesis to the final layout, with the clock tree
 check on its extracted wires. Every trial has the revision 0x03 RTL, the shift-mode Gray
 exception and the pins of the 1.2 abstract (a worktree of 7e6fa29 with the hold repair change of
-802a541). The first trial is a helper build of the same tree with its own clock script. Figures
+802a541). The first trial is a build of the same tree with an earlier clock script of its own. Figures
 are at SS, the skew of the worst tree in each mode, and hold cells of the final layout.
 
 ====  =========================================  =======  =====  =====  ======  ======  =====

@@ -213,3 +213,17 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,275
      - `Release 1.2 <17_release.rst>`_
+   * - 20
+     - revision 0x03 development, a worktree of 7e6fa29 with the clock stage's trials (e1d0a05
+       holds the last), and the same tree's scratch runs on the 1.1 layout
+     - eight full builds to the final layout with the clock tree check, own target checks and
+       closure report of the last; metal trial on it
+     - +40.2 (flow, last build)
+     - 0
+     - +13.3 (flow, FF)
+     - not read
+     - 0 router
+     - n/a
+     - `Clock-path transition limit <19_clock_slew.rst>`_,
+       `Gray spread and hold cells of release 1.3 <18_gray_and_hold.rst>`_,
+       `Pins held to the released abstract <20_pin_hold.rst>`_
