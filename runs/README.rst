@@ -227,3 +227,13 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - `Clock-path transition limit <19_clock_slew.rst>`_,
        `Gray spread and hold cells of release 1.3 <18_gray_and_hold.rst>`_,
        `Pins held to the released abstract <20_pin_hold.rst>`_
+   * - 21
+     - 4c69b11 (Release 1.3), a fresh clone's build at 6 threads; release run on d582b01
+     - GDS, views, full sign-off PASS with ``--record``, then ``--release``
+     - +43.5
+     - 0
+     - +12.8 (FF, both modes)
+     - not read
+     - 0 router, 0 drc
+     - 53,134
+     - `Release 1.3 <21_release.rst>`_
