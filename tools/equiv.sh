@@ -17,7 +17,7 @@ rm -rf "$work/in" "$work/report.json" "$work/equiv.log"
 mkdir -p "$work/in"
 
 libs=()
-for vt in L R; do
+for vt in L R SL; do
   for group in INVBUF SIMPLE AO OA; do
     libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz | head -1)")
   done
