@@ -70,11 +70,21 @@ buffers.
 CI
 --
 
-Not yet run.
+``.ci/run`` from a fresh clone of 66350c3 with an empty HOME ran 37 steps in 19.6 minutes (1,175 s).
+36 passed, and ``final_equivalence`` failed::
+
+   Verdict: REJECTED (exit 3): candidate-undefined-module ... INVx1_ASAP7_75t_SL is defined nowhere
+
+The equivalence run read the LVT and RVT libraries only, and the repair of the routed layout
+placed 32 SLVT cells, where 1.1 and 1.2 had none. 2e4484c adds the SLVT libraries, and the
+release layout's final netlist was then proved equal to the RTL (exit 0, 17 s). ``.ci/run``
+from a fresh clone of 2e4484c with an empty HOME passed all 37 steps in 19.5 minutes (1,172 s),
+among them the metal trial's frozen check (3 of 3) and routing check (5 of 5) on the release
+layout, and the frozen case failing on base layers alone with one moved cell.
 
 What was not run
 ----------------
 
-The metal trial's sign-off run (frozen and routing) on the release layout ran in CI only, as a
-CI step. The trial's layout, masks and revision field were also made by hand on the identical
-layout of build H. No capture cycle was simulated and no test pattern generation was run.
+The metal trial's sign-off run (frozen and routing) on the release layout ran in CI only. The
+trial's layout, masks and revision field were also made by hand on the identical layout of
+build H. ``make equiv_final`` of the release commit itself fails as above. No capture cycle was simulated and no test pattern generation was run.
