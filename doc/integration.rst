@@ -6,7 +6,7 @@ Integration notes
 single supply. It sits between the four PHY modules of the x32 link on its south side and the
 chip's event recorder, control processor and PLL on its north side. Its ports and registers
 are specified in the Flit link monitor interface document. Every figure below is that of the
-released layout, Release 1.2 in the README (revision 0x02), whose views stand in ``views/``.
+released layout, Release 1.3 in the README (revision 0x03), whose views stand in ``views/``.
 
 
 Outline and pins
@@ -117,7 +117,8 @@ see a slower edge than the block was timed with.
 Insertion is the latest arrival of the rising edge at a register or macro clock pin, counted
 from the block's clock pin with the late derate of 5%. Skew is the spread of the arrivals
 midway between early and late. The figures are those of the released layout, from the
-project's clock tree check on the release 1.2 build (run 19 of the run records).
+project's clock tree check on the release 1.3 build (run 21 of the run records). Every tree
+pin's edge is at most 88.2 ps at SS, 72.7 ps at TT and 68.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -131,54 +132,54 @@ project's clock tree check on the release 1.2 build (run 19 of the run records).
      - Shift TT
      - Shift FF
    * - ``core_clk``
-     - 368.1 / 46.9
-     - 278.7 / 44.3
-     - 230.4 / 45.1
-     - 368.1 / 46.9
-     - 278.7 / 44.3
-     - 230.4 / 45.1
+     - 365.1 / 50.9
+     - 281.0 / 46.3
+     - 237.4 / 48.9
+     - 365.1 / 50.9
+     - 281.0 / 46.3
+     - 237.4 / 48.9
    * - ``rx_clk0``
-     - 169.6 / 22.4
-     - 124.3 / 14.1
-     - 99.6 / 9.4
-     - 344.3 / 22.4
-     - 257.1 / 14.1
-     - 208.3 / 9.4
+     - 175.8 / 28.2
+     - 128.4 / 19.2
+     - 102.1 / 13.9
+     - 335.5 / 28.2
+     - 248.9 / 19.2
+     - 200.5 / 13.9
    * - ``rx_clk1``
-     - 167.3 / 10.1
-     - 121.5 / 6.7
-     - 96.9 / 8.1
-     - 334.1 / 10.1
-     - 247.6 / 6.7
-     - 199.3 / 8.1
+     - 171.0 / 23.9
+     - 125.3 / 16.7
+     - 99.8 / 12.4
+     - 343.5 / 23.9
+     - 254.6 / 16.7
+     - 204.3 / 12.4
    * - ``rx_clk2``
-     - 196.5 / 20.4
-     - 138.0 / 12.7
-     - 105.9 / 8.4
-     - 345.5 / 20.4
-     - 250.9 / 12.7
-     - 197.9 / 8.4
+     - 182.8 / 35.3
+     - 131.8 / 26.7
+     - 104.0 / 22.7
+     - 369.3 / 35.3
+     - 270.7 / 26.7
+     - 215.6 / 22.7
    * - ``rx_clk3``
-     - 206.3 / 22.9
-     - 148.8 / 17.4
-     - 120.9 / 17.5
-     - 358.2 / 22.9
-     - 263.8 / 17.4
-     - 214.6 / 17.5
+     - 182.3 / 28.2
+     - 133.2 / 19.7
+     - 106.6 / 15.2
+     - 342.5 / 28.2
+     - 254.5 / 19.7
+     - 205.8 / 15.2
    * - ``cfg_clk``
-     - 146.4 / 4.1
-     - 105.0 / 3.0
-     - 81.6 / 2.3
-     - 338.8 / 4.1
-     - 248.7 / 3.0
-     - 196.7 / 2.3
+     - 142.1 / 1.1
+     - 102.9 / 1.7
+     - 80.9 / 2.1
+     - 350.3 / 1.1
+     - 256.5 / 1.7
+     - 202.8 / 2.1
    * - shift clock, all trees
      - n/a
      - n/a
      - n/a
-     - 368.1 / 46.9
-     - 278.7 / 44.3
-     - 230.4 / 45.1
+     - 369.3 / 57.5
+     - 281.0 / 49.1
+     - 237.4 / 48.9
 
 Each cell gives insertion / skew in ps. In shift every tree hangs from ``core_clk`` through its
 clock mux, so the rx and cfg figures count from ``core_clk``, and the last row judges the shift
@@ -248,14 +249,14 @@ everywhere within one 678 ps core cycle.
      - Domain
      - Flops each
      - Inverting
-   * - 0
-     - ``core_clk``
-     - 2,219
-     - yes
-   * - 1 to 10
+   * - 0 to 9
      - ``core_clk``
      - 2,220
      - no
+   * - 10
+     - ``core_clk``
+     - 2,221
+     - yes
    * - 11 to 14
      - ``rx_clk0`` to ``rx_clk3``
      - 312
@@ -265,7 +266,12 @@ everywhere within one 678 ps core cycle.
      - 87
      - yes
 
-The lengths are those of the released layout. The scan stage writes them for every run.
+The lengths are those of the released layout. The scan stage writes them for every run, and
+a chain's inversion follows from its length and the flops on it, so a new layout can change
+both. Every flip-flop of the logic is in a chain except the 80 first stages of the synchronizers
+and the second stages of the 10 reset synchronizers, whose asynchronous reset the kit's scan
+flop lacks (20 DFFASRHQNx1 in all, with the reset first stages). The 108 spare flip-flops are not
+connected.
 
 The first stages of the synchronizers are not scanned, and in shift their hold from the Gray
 pointer sources is not checked, so a first stage may hold either the old or the new value of
@@ -290,22 +296,22 @@ Power
      - Value
      - Source
    * - Whole block, sign-off activity
-     - 231.0 mW
+     - 230.3 mW
      - sign-off power check
    * - of which in the 40 macros
-     - 211.5 mW (92%)
+     - 211.4 mW (92%)
      - sign-off power check
    * - Standard cells, full load (busy window of the workload)
-     - 93.11 mW
+     - 91.98 mW
      - own idle power check
    * - Standard cells, idle (link trained, valid low)
-     - 10.69 mW (11.48%)
+     - 10.16 mW (11.05%)
      - own idle power check
 
 The two checks use different activity, so their standard-cell figures differ. The idle check
 leaves the macros out.
 
-The block's static IR drop is 1.44% on VDD and 1.48% on VSS of the 2.5% per rail that the
+The block's static IR drop is 1.44% on VDD and 1.55% on VSS of the 2.5% per rail that the
 specification allows, in the sign-off run of the released layout at 3.0 mW per 256x128 macro and 1.0 mW per
 64x64. The analysis feeds the grid at micro-bumps on a 50 um square grid per rail, VSS 25 um off
 VDD in both directions, with the first VDD bump at (12.5, 12.5) um and each bump a 16 um pad on
@@ -362,7 +368,7 @@ hand-off files have the same clocks, exceptions, drivers and loads, but each por
 plain number against its clock. For an input it is the budget plus the clock's arrival at the
 reference register that the helper picks near the mean (late for ``-max``, early for ``-min``),
 and for an output the budget less that arrival. For example, ``phy0_data`` at SS gets
-522.0 ps for setup on the released layout, which is the 350 ps budget plus 172.0 ps of
+522.5 ps for setup on the released layout, which is the 350 ps budget plus 172.5 ps of
 ``rx_clk0`` arrival. A hand-off file is therefore right only for its corner and for the layout
 it was written from, and the port slacks that it gives equal those of the project's
 constraints there within 0.5 ps.
@@ -428,26 +434,20 @@ has no 2:1 mux, so one is built from an AOI22 and an inverter. The flow's cell c
 the closure report list the spares apart from the logic, and the pattern ``spare_*`` selects them
 all, for example to except them from a comparison with the frozen layout.
 
-Revision 0x02 uses 12 of them, six in group 31 for direction 0 and six in group 32 for
-direction 1 (a flip-flop, AOI21, NOR2, OAI21 and two inverters each). Both groups now lack a
-free AOI21, OAI21 and INVx1, so 52 groups keep a free cell of every kind, and no row point is
-farther than 41.1 um from one of them (run record 16).
-
+Release 1.2's revision 0x02 used 12 of them on the 1.1 layout. The 1.3 layout is a new one,
+and all 972 are free again.
 
 Revision field
 ==============
 
-The low byte of the ID register is the revision, 0x02 in this layout (0x464C4D02) and 0x01
-in the 1.1 layout that it was made from. Each bit
+The low byte of the ID register is the revision, 0x03 in this layout (0x464C4D03). Each bit
 comes from one of a pair of tie cells, ``u_stats.u_revision.g_bit[i].u_high`` (TIEHIx1) and
 ``.u_low`` (TIELOx1), both placed and kept through every layout step. The bit's net runs from
 the one in use to the ID read logic, and the other's output is open. To change a bit in a
 metal-only revision, the loads of the bit's net are moved to the other cell's output, the old
 net's wires are removed and the touched nets routed again. ``make metal_trial`` does this for
-bit 1 on a copy of the routed layout, together with one spare gate, ``make eco`` moves bits 0
-and 1 for revision 0x02, and ``make check_revision`` (``make eco_revision`` for the ECO) reads
-the field of a layout and compares it with the RTL's value.
-
+bit 1 on a copy of the routed layout, together with one spare gate, and ``make check_revision``
+reads the field of a layout and compares it with the RTL's value.
 
 What the chip must provide
 ==========================
