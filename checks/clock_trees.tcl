@@ -206,7 +206,6 @@ proc feed_nets {net} {
 }
 
 set slew_nets [array names net_domains]
-set block_db [ord::get_db_block]
 foreach mux [concat [lmap module {0 1 2 3} { string cat u_rx_clk_mux $module .u_mux }] u_cfg_clk_mux.u_mux] {
   set inst [$block_db findInst $mux]
   if {$inst eq "NULL"} {

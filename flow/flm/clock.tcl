@@ -142,23 +142,33 @@ proc buffer_driven {net} {
 set feed_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_feeds [dict create]
 
-proc macro_feed {net} {
-  global block_db feed_buffer macro_feeds
-  set name [$net getName]
-  if {[dict exists $macro_feeds $name]} {
-    return [dict get $macro_feeds $name]
+# A buffer on net, driving a new clock net name_out and the given loads,
+# placed at location and kept from repair
+proc hang_buffer {master name net location {loads {}}} {
+  global block_db
+  set buffer [odb::dbInst_create $block_db $master $name]
+  set output [odb::dbNet_create $block_db "${name}_out"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach load $loads {
+    $load connect $output
   }
-  set feed_name "clkbuf_macro_feed_[expr {[dict size $macro_feeds] + 1}]"
-  set feed [odb::dbInst_create $block_db $feed_buffer $feed_name]
-  set feed_net [odb::dbNet_create $block_db "${feed_name}_out"]
-  $feed_net setSigType CLOCK
-  [$feed findITerm A] connect $net
-  [$feed findITerm Y] connect $feed_net
-  $feed setLocation {*}[[[driver_of_net $net] getInst] getLocation]
-  $feed setPlacementStatus PLACED
-  set_dont_touch [get_cells $feed_name]
-  dict set macro_feeds $name $feed
-  return $feed
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
+  return $buffer
+}
+
+proc macro_feed {net} {
+  global feed_buffer macro_feeds
+  set name [$net getName]
+  if {![dict exists $macro_feeds $name]} {
+    set location [[[driver_of_net $net] getInst] getLocation]
+    dict set macro_feeds $name \
+      [hang_buffer $feed_buffer "clkbuf_macro_feed_[expr {[dict size $macro_feeds] + 1}]" $net $location]
+  }
+  dict get $macro_feeds $name
 }
 
 # Clock arrivals at the slow corner
@@ -241,16 +251,7 @@ foreach entry $macro_clock_pins {
   dict set macro_parents [$parent getName] $parent
   lassign [[[driver_of_net $parent] getInst] getLocation] upper_x upper_y
   set location [list [expr {round(($upper_x + $pin_x) / 2.0)}] [expr {round(($upper_y + $pin_y) / 2.0)}]]
-  set name "clkbuf_macro_[incr rehung]"
-  set buffer [odb::dbInst_create $block_db $macro_buffer $name]
-  set macro_net [odb::dbNet_create $block_db "${name}_out"]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $macro_net
-  $iterm connect $macro_net
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells $name]
+  set buffer [hang_buffer $macro_buffer "clkbuf_macro_[incr rehung]" $parent $location [list $iterm]]
   if {$clock eq "core_clk"} {
     lappend core_macro_buffers [list $buffer $pin]
   } else {
@@ -310,8 +311,8 @@ puts "clock: $upsized upsizes of the macro buffers' drivers"
 # latest core register gets a slower clock buffer, a BUFx6f and then a
 # BUFx8, which is slower than the BUFx6f at a macro pin. A BUFx4f would be
 # slower still, but its edge at the macro's 25 fF reached 100 ps at the slow
-# corner, the clock-path limit.
-estimate_parasitics -placement
+# corner, the clock-path limit. The driver loop above ends on current
+# estimates.
 set macro_floor [expr {[tcl::mathfunc::max {*}[sink_arrivals core_clk $rx_and_cfg 0]] - 47.0}]
 
 # Each entry holds a buffer and the pin whose arrival is judged, and the
