@@ -62,7 +62,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff: gds views
 	( make --no-print-directory targets; echo $$? > $(BUILD)/targets.status; \
 	  make --no-print-directory check_views; echo $$? > $(BUILD)/views.status ) > $(BUILD)/own_checks.log 2>&1 & \
-	signoff run signoff/flm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status; wait
+	signoff run signoff/flm_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status; wait
 	@cat $(BUILD)/own_checks.log
 	@exit $$(( $$(cat $(BUILD)/signoff.status) + $$(cat $(BUILD)/targets.status) + $$(cat $(BUILD)/views.status) ))
 

@@ -3,7 +3,7 @@
 
 module four_state_tb;
 
-  localparam real CORE_PERIOD = 0.678;
+  localparam real CORE_PERIOD = 0.625;
   localparam real RX_PERIOD = 1.0;
   localparam real CFG_PERIOD = 10.0;
   localparam real RUN_NS = 2000.0;

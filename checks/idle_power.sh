@@ -11,7 +11,7 @@ if [ ! -x "$bench_binary" ]; then
   echo "FAIL idle power: no netlist bench $bench_binary"
   exit 1
 fi
-bench="$bench_binary +test=workload +seed=1 +period_ns=0.678 +verilator+rand+reset+2"
+bench="$bench_binary +test=workload +seed=1 +period_ns=0.625 +verilator+rand+reset+2"
 
 # Workload and its windows
 # The run must pass on the netlist, since its activity is only meaningful then.

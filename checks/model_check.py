@@ -12,8 +12,8 @@ FLOOR = 5.0
 # Capture period of each port group (ps). The resets carry no input delay
 # and are bounded by their 500 ps set_max_delay instead.
 PERIODS = {
-    "func": {"phy0": 1000, "phy1": 1000, "phy2": 1000, "phy3": 1000, "evt": 678, "reg": 10000,
-             "scan": 678, "reset": 500},
+    "func": {"phy0": 1000, "phy1": 1000, "phy2": 1000, "phy3": 1000, "evt": 625, "reg": 10000,
+             "scan": 625, "reset": 500},
 }
 
 

@@ -17,8 +17,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk rx_clk*}]
 set_load 2.0 [get_ports {core_clk cfg_clk rx_clk*}]
 
-# Every clock tree pin keeps its edge within 15% of the core period and inside the macros' characterized range.
-set_max_transition -clock_path 100 [all_clocks]
+# Every clock tree pin keeps its edge within 15% of the core period (94 ps of
+# 625 ps) and inside the macros' characterized range.
+set_max_transition -clock_path 94 [all_clocks]
 
 # PHY interface
 # Each PHY drives its pins from a register a few microns below the south edge.

@@ -1,8 +1,8 @@
 # flm functional mode (ps, fF)
 
 # core_clk
-create_clock -name core_clk -period 678 [get_ports core_clk]
-set_clock_uncertainty -setup 20.4 [get_clocks core_clk]
+create_clock -name core_clk -period 625 [get_ports core_clk]
+set_clock_uncertainty -setup 18.75 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # rx_clk0 to rx_clk3
@@ -89,7 +89,7 @@ foreach module {0 1 2 3} {
 # has the held address settled before the synchronized toggle is used.
 foreach module {0 1 2 3} {
   set status [get_cells "u_front_end${module}*mark_* u_front_end${module}*overwrite*"]
-  set_max_delay 678 -ignore_clock_latency -from $status -to [get_clocks core_clk]
+  set_max_delay 625 -ignore_clock_latency -from $status -to [get_clocks core_clk]
   set_false_path -hold -from $status -to [get_clocks core_clk]
 }
 
@@ -98,7 +98,7 @@ foreach module {0 1 2 3} {
 # to core_clk, and only its acknowledge level and held read data come back.
 # Each is bounded by one period of the receiving clock, which the two-flop
 # synchronizer on the level leaves for the held bits to settle.
-set_max_delay 678 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

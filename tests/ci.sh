@@ -137,7 +137,7 @@ fi
 # Two at most run at once, because the routing check alone takes many GB.
 # With --config FILE first, the run judges that configuration.
 signoff_run() {
-  local config=signoff/flm.toml
+  local config=signoff/flm_1600.toml
   if [ "$1" = --config ]; then
     config=$2
     shift 2

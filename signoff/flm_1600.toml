@@ -1,4 +1,4 @@
-include = "signoff/flm.limits.toml"
+include = "signoff/flm_1600.limits.toml"
 design = "design.json"
 
 [vars]
