@@ -13,7 +13,8 @@ register port reads the captures and statistics.
 
 The block is one flat level in ASAP7 with about 84,000 placed instances (an estimate that the
 first synthesis in the run records replaces) and 40 SRAM macros, closed at 1.475 GHz at the
-slow corner (SS, 0.63 V, 100 C). What is seen at the ports and registers is specified in the
+slow corner (SS, 0.63 V, 100 C). A 1.6 GHz speed grade of the same function, outline and pins
+follows from release 1.4 on (see Speed grade). What is seen at the ports and registers is specified in the
 Flit link monitor interface document, and the hand-off to the chip in the Integration notes.
 
 
@@ -423,7 +424,7 @@ Clocks and modes
      - Contents
    * - ``core_clk``
      - chip PLL, north edge
-     - 678 ps
+     - 625 ps (678 ps in the 1.475 GHz grade)
      - deskew, format, mirror, trigger, capture, events, statistics, bridge
    * - ``rx_clk0`` to ``rx_clk3``
      - PHY m, south edge
@@ -434,8 +435,8 @@ Clocks and modes
      - 10 ns
      - register port
 
-All clocks are asynchronous to each other. Setup uncertainty is 3% of each period (20.4 ps,
-30 ps, 300 ps and 150 ps in shift) and hold uncertainty 8 ps. Timing uses 5% OCV on cells and
+All clocks are asynchronous to each other. Setup uncertainty is 3% of each period (18.75 ps,
+20.4 ps in the 1.475 GHz grade, 30 ps, 300 ps and 150 ps in shift) and hold uncertainty 8 ps. Timing uses 5% OCV on cells and
 nets and 10% on the macros, whose Liberty is a typical view only, so figures that rest on it are
 estimates.
 
@@ -806,10 +807,10 @@ Clock slew
 ----------
 
 Every pin of every clock tree, from the clock ports through the muxes, gates and buffers to the
-register and macro clock pins, is held to 100 ps in both modes and at every corner. We take the
-limit from the core period. A clock edge of about 15% of the 678 ps period (102 ps) costs a
-register about 14 ps of clock-to-output against a sharp edge, which the 40 ps setup target can
-carry, while a slower one would eat into it quickly. The limit also keeps every clock pin in
+register and macro clock pins, is held to 94 ps in both modes and at every corner (100 ps in the
+1.475 GHz grade). We take the limit from the core period. A clock edge of about 15% of the
+625 ps period (94 ps) costs a register about 13 ps of clock-to-output against a sharp edge,
+which the grade's setup margin can carry, while a slower one would eat into it quickly. The limit also keeps every clock pin in
 the lower half of the range that the flops and macros are characterized for, so their tables
 are read inside their measured points.
 
@@ -843,7 +844,8 @@ slowest edges are at SS, so the limit binds there. On the release 1.2 layout the
 ``rx_clk2`` mux's output, which would not pass. Note that the sign-off's own clock check is a
 different one, 60 ps at register clock pins at TT only.
 
-The tree builder aims at 80 ps, which leaves a fifth of the limit for the routed wires. The
+The tree builder aims at 80 ps, which leaves 14 ps of the limit for the routed wires. In
+release 1.3, built to the same aim, the worst clock pin read 88.2 ps at SS. The
 macro clock buffers hang on the trees after they are built, each on the net where its macro's
 edge comes nearest 35 ps ahead of the latest register of its clock, and a tree driver whose net
 then has an edge over 80 ps on the estimated wires is upsized. A mux or a clock gate never drives
@@ -990,6 +992,73 @@ Budgets
    * - throughput
      - 4 core cycles per flit
      - one beat per cycle, measured by the throughput run
+
+
+Speed grade
+===========
+
+The 1.6 GHz grade runs ``core_clk`` at 625 ps with 18.75 ps of setup uncertainty and keeps every
+other clock, port budget and target of the 1.475 GHz grade. It is a drop-in part: same RTL
+(revision 0x03), outline, macros and pins. Against 678 ps the core loses 51.35 ps of each
+cycle, and the event port, whose budget is counted from the core period, loses the same.
+
+We timed the release 1.3 layout at 625 ps before changing anything (run record 22). Sign-off
+read -7.8 ps of setup at SS, with 19 of 55,966 endpoints failing. The table classes every
+endpoint under +10 ps by the cause of its worst path. Several of the worst paths carry a hold
+cell that the repair had placed on a gate shared with a path that needed the delay, where the
+678 ps period left room for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Class
+     - Budget at 625 ps
+     - 1.3 layout at 625 ps
+     - Fix
+   * - event port
+     - 266 ps register to pin, 240 ps pin to register
+     - 29 under +10, worst -8.4 ps (``evt_ready``, 5 gates, one 82 ps hold cell)
+     - sizing and Vt, hold cells chosen again at 625 ps
+   * - pointer loop
+     - about 430 ps (370 ps with 60 ps skew)
+     - 13, worst -2.0 ps (into an SRAM enable, 4 gates, two hold cells of 177 ps)
+     - sizing, hold cells chosen again, macro clocks as in 1.3
+   * - statistics counter carries
+     - about 430 ps
+     - 13, worst -2.2 ps (11 gates)
+     - sizing and Vt
+   * - beat fan-out to the CRC
+     - about 430 ps
+     - 11, worst -2.3 ps (7 gates, one 86 ps hold cell)
+     - sizing, hold cells chosen again
+   * - match and compare
+     - about 430 ps
+     - 4, worst -4.1 ps (14 gates)
+     - sizing and Vt
+   * - event queue, deskew
+     - about 430 ps
+     - 34, worst -0.5 ps
+     - sizing
+   * - register bridge, macro inputs and outputs, Gray sources
+     - 430 ps, 290 ps from and 250 ps into a macro, 550 ps bound
+     - none under +10 ps
+     - none needed
+
+The core budget is 625 - 18.75 - 93 (scan flop clock-to-output) - 36 (setup) = 477 ps, less 5%
+OCV on data and clock. For the event port, 625 - 340 - 18.75 = 266 ps remain from the mean clock
+arrival to the pin, and the same from the pin to the capture register's clock, less its setup.
+
+No class needs a change to the RTL. A first layout at 625 ps with the 1.3 flow met every class
+by at least +28 ps at SS (run record 22), the event port binding and every internal class above
++39 ps. The only RTL change that the event port could use, a register right behind
+``evt_ready``, would add a cycle to the ready handshake that the interface document fixes, so it
+is not made. The statistics carries and the match compare have the deepest logic (11 and 14
+gates) and would be the first to restructure at a higher grade.
+
+The clock-path transition limit follows the grade's period (94 ps, see Clock slew). Setup is
+repaired to 35 ps at SS on the global routes and to 20 ps on the extracted wires, twice the
+grade's 10 ps target, which leaves the hold repair room on paths that are short on both sides.
 
 
 RTL freeze

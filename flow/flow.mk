@@ -131,3 +131,15 @@ closure_report:
 	  cat $$report; \
 	  grep -q "^PASS closure report" $$report || failed=1; \
 	done; exit $$failed
+
+# Setup budget of a final layout at the constraints' period, from the
+# sign-off's SS parasitics: BUDGET_DIR=build folder of the layout,
+# BUDGET_SPEF=its SS.spef, BUDGET_MARGIN=slack (ps) under which an endpoint
+# is listed (flow/scripts/speed_budget.tcl).
+BUDGET_MARGIN ?= 10
+.PHONY: speed_budget
+speed_budget:
+	BUILD_DIR=$(BUDGET_DIR) SPEF=$(BUDGET_SPEF) MARGIN=$(BUDGET_MARGIN) THREADS=$(THREADS) REPORT_FILE=$(BUDGET_DIR)/reports/speed_budget.txt \
+		$(PNR) -threads $(THREADS) -exit flow/scripts/speed_budget.tcl > $(BUDGET_DIR)/reports/speed_budget.log 2>&1 \
+		|| { tail -20 $(BUDGET_DIR)/reports/speed_budget.log; exit 1; }
+	@grep -q "^PASS speed budget" $(BUDGET_DIR)/reports/speed_budget.txt
