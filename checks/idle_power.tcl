@@ -3,7 +3,8 @@
 source checks/load_layout.tcl
 read_sdc constraints/flm_func.sdc
 set_propagated_clock [all_clocks]
-set max_ratio_pct 15.0
+# The specification allows 15%, and the 1.6 GHz grade's target is 12%.
+set max_ratio_pct 12.0
 set max_unannotated_pct 1.0
 set scope $::env(CHECK_SCOPE)
 

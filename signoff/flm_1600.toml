@@ -1,6 +1,20 @@
 include = "signoff/flm_1600.limits.toml"
 design = "design.json"
 
+# Targets of release 1.4: 10 ps of setup at SS and of hold at FF in both
+# modes, and full-load power within 1.3's 230.3 mW scaled to 1.6 GHz, plus 2%.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "power_mw"
+max = 254.8
+
 [vars]
 build = "build/flm"
 stage = "6_final"
