@@ -143,3 +143,18 @@ speed_budget:
 		$(PNR) -threads $(THREADS) -exit flow/scripts/speed_budget.tcl > $(BUDGET_DIR)/reports/speed_budget.log 2>&1 \
 		|| { tail -20 $(BUDGET_DIR)/reports/speed_budget.log; exit 1; }
 	@grep -q "^PASS speed budget" $(BUDGET_DIR)/reports/speed_budget.txt
+
+# Functional D-pin checks of chosen synchronizer and scan flops under the
+# scan_en case analysis, in both modes, setup at SS and hold at FF, from the
+# sign-off's parasitics in CASE_SPEF_DIR (SS.spef, FF.spef). CASE=FILE runs
+# a bad input (tests/cases/case_paths_*.tcl), which must fail.
+.PHONY: case_paths
+case_paths:
+	@mkdir -p $(BUILD_DIR)/reports; failed=0; for mode in func shift; do for corner in ss ff; do \
+	  report=$(BUILD_DIR)/reports/case_paths_$${mode}_$$corner$(if $(CASE),_case).txt; \
+	  spef=$(CASE_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef; \
+	  $(FLOW_ENV) REPORT_CORNER=$$corner REPORT_MODE=$$mode SPEF=$$spef REPORT_FILE=$$report \
+	    $(if $(CASE),CHECK_CASE=$(CASE)) $(PNR) -threads $(THREADS) -exit flow/scripts/case_paths.tcl \
+	    > $$report.log 2>&1 || failed=1; \
+	  grep "^PASS\|^FAIL" $$report || { echo "FAIL no verdict in $$report"; failed=1; }; \
+	done; done; exit $$failed
