@@ -36,7 +36,7 @@ logic drive and receive these pins from just outside the block.
      -
      - north
      -
-     - 678 ps, in scan shift the 5 ns shift clock
+     - 625 ps (678 ps in the 1.475 GHz grade), in scan shift the 5 ns shift clock
    * - ``core_rst_n``
      - in
      - 1
@@ -218,7 +218,7 @@ fixed number of core cycles after the request reaches it.
    * - unmapped addresses
      - 0 (the bridge answers in the request's first cycle)
 
-Crossing, decode and answer take at most 11 core cycles (7.5 ns) and the acknowledge needs two
+Crossing, decode and answer take at most 11 core cycles (6.9 ns, 7.5 ns in the 1.475 GHz grade) and the acknowledge needs two
 ``cfg_clk`` edges back, so ``reg_ack`` is high in cycle 4 or 5 when the host raises ``reg_req``
 in cycle 0, for every owner. After a core reset the bridge waits 63 core cycles before it serves
 a request, so a request raised while ``core_rst_n`` is already high can take until cycle 10 in

@@ -87,7 +87,7 @@ joins one word of each module into 512 bits, so a flit is four beats. In beat k 
 64k+63) module 0 or 2 supplies bytes 64k to 64k+31 in bits [255:0], module 1 or 3 supplies the
 rest in bits [511:256], and byte b of the beat sits in bits [8b+7:8b].
 
-The link sends a flit every 4 ns, which is 5.9 core cycles. The core takes one beat per cycle,
+The link sends a flit every 4 ns, which is 6.4 core cycles (5.9 in the 1.475 GHz grade). The core takes one beat per cycle,
 so it can take a flit every 4 cycles, and the elastic buffers normally run almost empty.
 
 
@@ -532,8 +532,9 @@ core has held that module for several cycles, so it never samples a pointer that
 cycles leave 8 in hand. The cfg reset only has to clear the port's synchronizer stages and its
 handshake state.
 
-A core reset leaves the register bridge waiting 63 core cycles (over four ``cfg_clk`` cycles)
-before it serves a request. A request whose acknowledge the cfg side had already taken has been
+A core reset leaves the register bridge waiting 63 core cycles (39.4 ns, nearly four ``cfg_clk``
+cycles) before it serves a request. A dropped request needs two ``cfg_clk`` edges and two core
+cycles, about 21 ns. A request whose acknowledge the cfg side had already taken has been
 dropped by then, so it is never served twice, and the bridge never reloads its read data while
 the cfg side samples it.
 
@@ -938,6 +939,8 @@ The run records give the figures.
 Budgets
 =======
 
+The budgets below are those of the 1.475 GHz grade. The 1.6 GHz grade's are in Speed grade.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 18 46
@@ -1017,11 +1020,11 @@ cell that the repair had placed on a gate shared with a path that needed the del
      - 1.3 layout at 625 ps
      - Fix
    * - event port
-     - 266 ps register to pin, 240 ps pin to register
+     - 266 ps mean clock to pin, about 190 ps pin to register (see below)
      - 29 under +10, worst -8.4 ps (``evt_ready``, 5 gates, one 82 ps hold cell)
      - sizing and Vt, hold cells chosen again at 625 ps
    * - pointer loop
-     - about 430 ps (370 ps with 60 ps skew)
+     - about 250 ps, since it ends at the mirror SRAMs' address and enables
      - 13, worst -2.0 ps (into an SRAM enable, 4 gates, two hold cells of 177 ps)
      - sizing, hold cells chosen again, macro clocks as in 1.3
    * - statistics counter carries
@@ -1040,14 +1043,18 @@ cell that the repair had placed on a gate shared with a path that needed the del
      - about 430 ps
      - 34, worst -0.5 ps
      - sizing
-   * - register bridge, macro inputs and outputs, Gray sources
+   * - register bridge, other macro inputs and outputs, Gray sources
      - 430 ps, 290 ps from and 250 ps into a macro, 550 ps bound
      - none under +10 ps
      - none needed
 
 The core budget is 625 - 18.75 - 93 (scan flop clock-to-output) - 36 (setup) = 477 ps, less 5%
-OCV on data and clock. For the event port, 625 - 340 - 18.75 = 266 ps remain from the mean clock
-arrival to the pin, and the same from the pin to the capture register's clock, less its setup.
+OCV on data and clock. Into a macro the setup time is 55 ps, and the 50 ps of hold that the
+SRAMs need brings hold cells onto the same pins, so we count about 250 ps there as in the other
+budgets. For the event port, 625 - 340 - 18.75 = 266 ps remain from the mean clock arrival to
+the pin. An input has the same from the pin to the mean arrival, less the capture register's
+setup (26 to 36 ps) and however early that register is clocked. On the 1.3 layout the worst
+one was clocked 50 ps before the mean, which left about 190 ps.
 
 No class needs a change to the RTL. A first layout at 625 ps with the 1.3 flow met every class
 by at least +28 ps at SS (run record 22), the event port binding and every internal class above

@@ -98,8 +98,9 @@ module flm_reg_bridge #(
   wire done = (phase == ACCESS) & (owner_ack | unmapped);
 
   // A core reset can cut short an acknowledge that the cfg side has already started to take.
-  // After reset we wait 63 cycles (over four cfg_clk cycles) before serving, so that such a
-  // request has been dropped and cross_rdata is never reloaded while the cfg side samples it.
+  // Such a request is dropped within two cfg_clk edges and two core cycles (about 21 ns), so
+  // after reset we wait 63 cycles (39.4 ns at 625 ps) before serving, and cross_rdata is never
+  // reloaded while the cfg side samples it.
   always @(posedge clk) begin
     if (rst) begin
       settle <= 6'd63;
