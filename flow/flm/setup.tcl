@@ -111,7 +111,8 @@ set place_density 0.70
 # measures it. The clock stage repairs only the misses that its estimated
 # wires make certain, since in release 1.0 it gave hold cells to pins that
 # met hold on extracted wires (run record 8), and the global routes aim at
-# half the margin.
+# half the margin. The routed margin stands 3 ps over the grade's 10 ps,
+# since sign-off read a scan hop 0.8 ps under the repair's own figure.
 set hold_margin_clock -10
 set hold_margin_global 5
-set hold_margin_routed 10
+set hold_margin_routed 13

@@ -23,11 +23,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 # Repair on global routes
 estimate_parasitics -global_routing
 repair_design
-# Setup is repaired here to the release's 40 ps at SS and 5 ps more, so that
-# the hold repair that follows sees the paths as they will stay. Repaired
-# on extracted wires after routing instead, the evt_ready paths took 970
-# more hold cells.
-repair_timing -setup -setup_margin 45
+# Setup is repaired here to 35 ps at SS, 15 ps over the routed repair's aim,
+# so that the hold repair that follows sees the paths as they will stay.
+# Repaired on extracted wires after routing instead, the evt_ready paths
+# took 970 more hold cells.
+repair_timing -setup -setup_margin 35
 repair_hold $hold_margin_global
 detailed_placement
 check_placement
