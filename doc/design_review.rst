@@ -506,3 +506,91 @@ case. Rows R1 to R10 give the fix and what covers it.
      - minor
      - The check compares direction, use, layer and rectangle.
      - ``views_abstract_clock_use.py``
+
+Release 1.4
+===========
+
+Before the 1.6 GHz grade was closed, a review that saw the specification, the plan with its
+Speed grade section, the interface description and the planned changes (625 ps constraints, a
+94 ps clock-path limit, no RTL change, lower setup repair margins) reported the nine faults
+below, each with its failing case. Rows R11 to R19 give the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The plan gave the event port 240 ps from pin to register. By its own setup figure that is
+       230 ps, and on the 1.3 layout the worst ``evt_ready`` capture register was clocked 50 ps
+       before the mean arrival that the input delay counts from, which left about 190 ps.
+     - serious
+     - The plan gives 266 ps from the mean arrival to the pin, less the register's setup and
+       however early it is clocked, and the 1.3 figure of about 190 ps. The capture registers
+       are not moved to the mean arrival.
+     - sign-off setup on ``evt_ready`` paths; event port class of ``make speed_budget``
+   * - R12
+     - With the routed hold margin at the grade's 10 ps, sign-off read hold +9.35 ps at FF on a
+       scan hop from an upsized event output register, and the sign-off command's slack check
+       passes anything at or over 0.
+     - serious
+     - The routed hold margin is 13 ps, and the sign-off configuration holds goals of 10 ps for
+       setup and hold slack and of 254.8 mW for power.
+     - sign-off goals; run record 24
+   * - R13
+     - The setup repair on the global routes is taken back as a whole because it costs hold
+       slack, so the hold repair that follows does not see the paths as they will stay, and
+       2,215 hold cells go in at that stage.
+     - serious
+     - Not mended. Release 1.3 showed the same, and setup is repaired on the extracted wires
+       after routing. The route stage's comment says so, and the hold cells are counted by
+       cause against 1.3's.
+     - run record 24 (hold cells by cause)
+   * - R14
+     - The routed repair's ``-all_gains`` was given for hold ends that a round without it
+       mends anyway, and after a narrow setup miss it may move the clocks of late registers,
+       the event port's among them.
+     - moderate
+     - Its reason is restated (the second round that lifted hold was otherwise undone), and the
+       stage reports' clock buffer count is read before and after the stage.
+     - stage reports (961 clock buffers after both stages); clock tree check at six
+       mode-corners
+   * - R15
+     - The pointer loop was budgeted as a register-to-register path, but its endpoints are the
+       mirror SRAMs' address and enables, with 55 ps of setup and the hold cells that the
+       SRAMs' 50 ps of hold brings.
+     - moderate
+     - The plan budgets it as a macro input, about 250 ps.
+     - pointer loop class of ``make speed_budget``
+   * - R16
+     - The project's own checks kept the 1.475 GHz grade's bars (Gray spread 120 ps, idle share
+       15%), no bar held the power target, and the shift skew aim of 55 ps was only printed.
+     - moderate
+     - The Gray check holds 40 ps and the idle check 12%, and the sign-off configuration's goal
+       holds 254.8 mW. The shift skew aim stays an aim, reported beside the 60 ps limit.
+     - ``make targets`` with the existing bad cases; sign-off goals
+   * - R17
+     - Both grades read ID 0x464C4D03, so software cannot tell from the block that a part may run
+       at 1.6 GHz.
+     - moderate
+     - Not changed, since the grade keeps revision 0x03 and its ID. The integration notes say
+       that the grade is a property of the part that the chip must record.
+     - integration notes, Speed grades
+   * - R18
+     - Several statements still held at 678 ps only: the bridge's 63-cycle settle was "over
+       four cfg_clk cycles" (39.4 ns at 625 ps), the register answer time 7.5 ns, the flit
+       period 5.9 core cycles, the routed repair's 40 ps, and the clock edge's cost was against
+       a sharp edge where the figure is against a 40 ps one.
+     - minor
+     - Each is restated. The settle needs about 21 ns (two ``cfg_clk`` edges and two core
+       cycles), so 39.4 ns still holds.
+     - plan, interface, the bridge's RTL comment, tools README; the bench at 0.625 ns
+   * - R19
+     - The plan's grade figures rested on a run record and scripts that had not landed.
+     - minor
+     - Run record 22 and the budget script landed before the grade's layout work.
+     - run record 22

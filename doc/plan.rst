@@ -810,8 +810,9 @@ Clock slew
 Every pin of every clock tree, from the clock ports through the muxes, gates and buffers to the
 register and macro clock pins, is held to 94 ps in both modes and at every corner (100 ps in the
 1.475 GHz grade). We take the limit from the core period. A clock edge of about 15% of the
-625 ps period (94 ps) costs a register about 13 ps of clock-to-output against a sharp edge,
-which the grade's setup margin can carry, while a slower one would eat into it quickly. The limit also keeps every clock pin in
+625 ps period (94 ps) costs a register about 13 ps of clock-to-output against a 40 ps edge,
+which the grade's setup repair aim of 20 ps can carry, while a slower one would eat into it
+quickly. The limit also keeps every clock pin in
 the lower half of the range that the flops and macros are characterized for, so their tables
 are read inside their measured points.
 

@@ -26,7 +26,8 @@ repair_design
 # Setup is repaired here to 35 ps at SS, 15 ps over the routed repair's aim,
 # so that the hold repair that follows sees the paths as they will stay.
 # Repaired on extracted wires after routing instead, the evt_ready paths
-# took 970 more hold cells.
+# took 970 more hold cells. Note that the repair takes itself back where it
+# costs hold slack, which at 625 ps, as in release 1.3, was the whole pass.
 repair_timing -setup -setup_margin 35
 repair_hold $hold_margin_global
 detailed_placement
