@@ -7,8 +7,10 @@ set clock_max_skew 35
 set clock_slew_aim 80
 
 # Clock wires
-# The trees are routed on M4 to M7, mostly M5, so their estimate takes M5
-# rather than the platform's mean, which is nearly three times as resistive.
+# The trees are routed on M4 to M7, so the tree builder gets M5 wires rather
+# than the platform's mean, which is nearly three times as resistive. The
+# placement estimates after the tree take the signal wire figures for the
+# clock nets all the same (run record 24).
 set_wire_rc -clock -layer M5
 
 # Macro clock pins
