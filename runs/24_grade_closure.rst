@@ -82,24 +82,29 @@ clock wire figures of the platform, of M5 and of M6, and moved only when the sig
 changed, so the clock nets take the signal figures there. With the signal figures of M6 the
 same session put the balance's centres at:
 
-==========  ===============  ===========  ==================
-Span        Estimate, mean   Estimate,    Routed (shift, SS)
+==========  ===============  ===========  ==============  ==================
+Span        Estimate, mean   Estimate,    Global routes   Routed (shift, SS)
             wires            M6 wires
-==========  ===============  ===========  ==================
-core        348.8            336.6        334.3
-rx0         352.8            353.1        330.7
-rx1         362.2            362.4        356.5
-rx2         345.9            346.1        345.7
-rx3         348.5            348.7        330.4
-cfg         350.6            349.4        348.5
-==========  ===============  ===========  ==================
+==========  ===============  ===========  ==============  ==================
+core        348.8            336.6        341.6           334.3
+rx0         352.8            353.1        346.4           330.7
+rx1         362.2            362.4        354.5           356.5
+rx2         345.9            346.1        339.8           345.7
+rx3         348.5            348.7        347.5           330.4
+cfg         350.6            349.4        356.1           348.5
+==========  ===============  ===========  ==============  ==================
 
 M6 wires make the core estimate good, but rx0 and rx3 still come out of routing about 20 ps
 earlier than estimated, by a cause in their own trees and feeds that was not traced. Balanced on
 M6 wires, rx0 would lose its one pad buffer (about 17 ps), rx1 and rx2 one each, and by these
 figures the shift skew would stay about 57 ps, now between rx0's earliest register and rx1's
-regfile. Balancing on the global routes, which would see each tree's real layers, was not tried.
-The shift skew aim is not met.
+regfile. The same session also routed C's clock database globally, as the routing stage does,
+and estimated on those routes (the fourth column). Against the core span they still place rx1
+9 ps and rx2 13 ps early and rx0 and rx3 8 to 10 ps late, so a balance on the global routes
+would move rx1 and cfg by one pad each and, by these figures, bring the shift skew to about 54
+ps, within a few picoseconds of the aim and of what one pad buffer weighs. We judged that too
+thin to justify a new balance step in the routing stage and another release build. The shift
+skew aim is not met.
 
 Hold cells
 ----------
