@@ -180,11 +180,26 @@ mode, and the run fails at the first chosen pin (``make case_paths CASE=tests/ca
 A chosen register that the layout lacks (``stage3_q[0]``), a corner other than SS and FF, and
 a missing SPEF each failed as well.
 
+On the release 1.4 layout
+-------------------------
+
+``make case_paths`` on the 1.4 layout (trial C of run record 24, whose final DEF the release
+build repeated byte for byte) with its sign-off parasitics passed in all four runs:
+
+=======================================  ========  =======  =========  ========
+Capture pin (D)                          func SS   func FF  shift SS   shift FF
+=======================================  ========  =======  =========  ========
+``u_buffer0.u_wptr_sync.stage2_q[0]``    +463.1    +32.3    +4708.2    +32.3
+``u_buffer1.u_rptr_sync.stage2_q[0]``    +810.1    +34.9    +4692.6    +34.9
+``u_format0.count_q[0]``                 +158.9    +35.3    +4464.0    +35.3
+``u_trigger0.trig_fire``                 +77.7     +80.9    +4321.5    +80.9
+=======================================  ========  =======  =========  ========
+
 Not checked
 -----------
 
-The TT corner was not read. The layout is release 1.3's, built for 678 ps, so the slacks are
-those of that layout against the 625 ps constraints, not of a 1.4 layout. The timer's own
+The TT corner was not read. The first tables are of release 1.3's layout, built for 678 ps,
+against the 625 ps constraints, and the last of the 1.4 layout. The timer's own
 treatment of conditional checks was read from its disabled arcs and reports, and the Liberty
 comparison covers the SDFH D tables of the SS and FF SEQ libraries only. No capture mode
 exists to time logic that depends on ``scan_en`` being low under ``test_mode``. The rule by

@@ -237,3 +237,44 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,134
      - `Release 1.3 <21_release.rst>`_
+   * - 22
+     - 849262e's constraints on the 1.3 layout (no new layout), then build A of run 24
+     - sign-off slack, clocks and electrical on the 1.3 layout at 625 ps; the speed budget
+     - -7.8 (1.3 layout at 625 ps)
+     - -49.0
+     - +12.8 (unchanged)
+     - n/a
+     - n/a
+     - 53,134 (1.3)
+     - `Speed budget of the 1.6 GHz grade <22_speed_budget.rst>`_
+   * - 23
+     - 1.3 layout and the 1.4 layout (build C) at 625 ps
+     - case path timing in both modes at SS and FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Case analysis and synchronizer resets <23_case_analysis.rst>`_
+   * - 24
+     - 1.6 GHz development, working trees of ec0eca2 to 1ba23ef (trials A to D)
+     - three full builds to GDS with sign-off slack and the own checks, one stopped at the clock
+       stage
+     - +23.7 (C)
+     - 0
+     - +12.4 (C, FF, shift)
+     - not read
+     - 0 router
+     - 53,088 (C)
+     - `Closure of the 1.6 GHz grade <24_grade_closure.rst>`_
+   * - 25
+     - 7f48468 (Release 1.4), a fresh clone's build at 6 threads
+     - GDS, views, full sign-off with ``--record``
+     - +23.7
+     - 0
+     - +12.4 (FF, shift)
+     - not read
+     - 0 router, 0 drc
+     - 53,088
+     - `Release 1.4 <25_release.rst>`_
