@@ -6,7 +6,8 @@ Integration notes
 single supply. It sits between the four PHY modules of the x32 link on its south side and the
 chip's event recorder, control processor and PLL on its north side. Its ports and registers
 are specified in the Flit link monitor interface document. Every figure below is that of the
-released layout, Release 1.3 in the README (revision 0x03), whose views stand in ``views/``.
+released layout, Release 1.4 in the README, the 1.6 GHz grade of revision 0x03, whose views
+stand in ``views/``.
 
 
 Outline and pins
@@ -56,7 +57,7 @@ given below.
      - Output delay
      - Driver, load
    * - ``core_clk``
-     - 1.475 GHz
+     - 1.6 GHz
      -
      -
      - BUFx8, 2 fF
@@ -110,15 +111,15 @@ Every hold budget is 0. In scan shift every input and output, the idle clock pin
 has 2 ns against the shift clock on ``core_clk``.
 
 The constraints drive each clock pin from a BUFx8 beside the block, and every pin of the trees
-inside is held to a 100 ps edge in both modes and at every corner. The chip's clock buffers
+inside is held to a 94 ps edge in both modes and at every corner. The chip's clock buffers
 must give an edge at the pins no slower than that BUFx8 does, or the trees' first stages will
 see a slower edge than the block was timed with.
 
 Insertion is the latest arrival of the rising edge at a register or macro clock pin, counted
 from the block's clock pin with the late derate of 5%. Skew is the spread of the arrivals
 midway between early and late. The figures are those of the released layout, from the
-project's clock tree check on the release 1.3 build (run 21 of the run records). Every tree
-pin's edge is at most 88.2 ps at SS, 72.7 ps at TT and 68.8 ps at FF.
+project's clock tree check in the record run of release 1.4 (run 25 of the run records). Every tree pin's edge is at most 82.4 ps at SS, 71.6
+ps at TT and 70.5 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -132,58 +133,73 @@ pin's edge is at most 88.2 ps at SS, 72.7 ps at TT and 68.8 ps at FF.
      - Shift TT
      - Shift FF
    * - ``core_clk``
-     - 365.1 / 50.9
-     - 281.0 / 46.3
-     - 237.4 / 48.9
-     - 365.1 / 50.9
-     - 281.0 / 46.3
-     - 237.4 / 48.9
+     - 355.1 / 41.6
+     - 271.1 / 39.8
+     - 227.3 / 39.9
+     - 355.1 / 41.6
+     - 271.1 / 39.8
+     - 227.3 / 39.9
    * - ``rx_clk0``
-     - 175.8 / 28.2
-     - 128.4 / 19.2
-     - 102.1 / 13.9
-     - 335.5 / 28.2
-     - 248.9 / 19.2
-     - 200.5 / 13.9
+     - 171.9 / 28.6
+     - 125.7 / 19.2
+     - 100.3 / 13.8
+     - 345.0 / 28.6
+     - 257.8 / 19.2
+     - 208.8 / 13.8
    * - ``rx_clk1``
-     - 171.0 / 23.9
-     - 125.3 / 16.7
-     - 99.8 / 12.4
-     - 343.5 / 23.9
-     - 254.6 / 16.7
-     - 204.3 / 12.4
+     - 179.4 / 34.0
+     - 129.3 / 25.5
+     - 101.7 / 21.1
+     - 373.5 / 34.0
+     - 274.7 / 25.5
+     - 218.6 / 21.1
    * - ``rx_clk2``
-     - 182.8 / 35.3
-     - 131.8 / 26.7
-     - 104.0 / 22.7
-     - 369.3 / 35.3
-     - 270.7 / 26.7
-     - 215.6 / 22.7
+     - 194.1 / 43.1
+     - 140.5 / 33.2
+     - 111.0 / 28.2
+     - 367.2 / 43.1
+     - 270.2 / 33.2
+     - 215.4 / 28.2
    * - ``rx_clk3``
-     - 182.3 / 28.2
-     - 133.2 / 19.7
-     - 106.6 / 15.2
-     - 342.5 / 28.2
-     - 254.5 / 19.7
-     - 205.8 / 15.2
+     - 184.5 / 16.1
+     - 130.8 / 8.1
+     - 104.2 / 7.0
+     - 338.4 / 16.1
+     - 248.4 / 8.1
+     - 200.9 / 7.0
    * - ``cfg_clk``
-     - 142.1 / 1.1
-     - 102.9 / 1.7
-     - 80.9 / 2.1
-     - 350.3 / 1.1
-     - 256.5 / 1.7
-     - 202.8 / 2.1
+     - 150.8 / 8.5
+     - 108.4 / 6.7
+     - 84.5 / 5.7
+     - 352.7 / 8.5
+     - 258.8 / 6.7
+     - 204.6 / 5.7
    * - shift clock, all trees
      - n/a
      - n/a
      - n/a
-     - 369.3 / 57.5
-     - 281.0 / 49.1
-     - 237.4 / 48.9
+     - 373.5 / 57.5
+     - 274.7 / 40.9
+     - 227.3 / 40.3
 
 Each cell gives insertion / skew in ps. In shift every tree hangs from ``core_clk`` through its
 clock mux, so the rx and cfg figures count from ``core_clk``, and the last row judges the shift
 clock over all six trees as one domain.
+
+
+Speed grades
+------------
+
+The block comes in two speed grades of the same function, revision 0x03 with ID 0x464C4D03, with
+the same outline, macros and pins. The 1.475 GHz grade is release 1.3 and the 1.6 GHz grade is
+release 1.4, and each has its own layout and views. Only ``core_clk`` differs (678 and 625 ps),
+and with it the event port's budgets, which count from the core period. At 625 ps the 340 ps
+outside leaves the block 266 ps on each side of the event pins, and on the released layout the
+worst event paths keep +23.7 ps (``evt_ready`` in) and +63.5 ps (``evt_data`` out) at SS. The ID
+register does
+not tell the grades apart, so the chip must record which layout it holds, and software must not
+raise ``core_clk`` above 1.475 GHz on a part built from release 1.3. The timing models of one
+grade must not be used with the other's layout.
 
 
 Resets
@@ -239,7 +255,7 @@ clock gates at different times, and we have not measured the spread. Switch ``sc
 while the shift clock is stopped, or time the tree with ``scan_en`` free on the released
 parasitics before giving the change part of a 5 ns shift period. For the same reason the block
 does not support launch-on-shift patterns at speed, which would need ``scan_en`` to settle
-everywhere within one 678 ps core cycle.
+everywhere within one 625 ps core cycle.
 
 .. list-table::
    :header-rows: 1
@@ -296,22 +312,22 @@ Power
      - Value
      - Source
    * - Whole block, sign-off activity
-     - 230.3 mW
+     - 237.6 mW
      - sign-off power check
    * - of which in the 40 macros
-     - 211.4 mW (92%)
+     - 217.5 mW (92%)
      - sign-off power check
    * - Standard cells, full load (busy window of the workload)
-     - 91.98 mW
+     - 96.85 mW
      - own idle power check
    * - Standard cells, idle (link trained, valid low)
-     - 10.16 mW (11.05%)
+     - 10.93 mW (11.28%)
      - own idle power check
 
 The two checks use different activity, so their standard-cell figures differ. The idle check
 leaves the macros out.
 
-The block's static IR drop is 1.44% on VDD and 1.55% on VSS of the 2.5% per rail that the
+The block's static IR drop is 1.49% on VDD and 1.54% on VSS of the 2.5% per rail that the
 specification allows, in the sign-off run of the released layout at 3.0 mW per 256x128 macro and 1.0 mW per
 64x64. The analysis feeds the grid at micro-bumps on a 50 um square grid per rail, VSS 25 um off
 VDD in both directions, with the first VDD bump at (12.5, 12.5) um and each bump a 16 um pad on
@@ -368,8 +384,9 @@ hand-off files have the same clocks, exceptions, drivers and loads, but each por
 plain number against its clock. For an input it is the budget plus the clock's arrival at the
 reference register that the helper picks near the mean (late for ``-max``, early for ``-min``),
 and for an output the budget less that arrival. For example, ``phy0_data`` at SS gets
-522.5 ps for setup on the released layout, which is the 350 ps budget plus 172.5 ps of
-``rx_clk0`` arrival. A hand-off file is therefore right only for its corner and for the layout
+517.1 ps for setup on the released layout, which is the 350 ps budget plus 167.1 ps of
+``rx_clk0`` arrival, and ``evt_ready`` gets 669.4 ps against ``core_clk`` (340 ps plus 329.4
+ps), while ``evt_data`` gets 10.6 ps (340 ps less 329.4 ps). A hand-off file is therefore right only for its corner and for the layout
 it was written from, and the port slacks that it gives equal those of the project's
 constraints there within 0.5 ps.
 
