@@ -7,17 +7,7 @@ set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
 set_thread_count $::env(THREADS)
 
-set report_file [open $::env(REPORT_FILE) w]
-proc say {line} {
-  puts $line
-  puts $::report_file $line
-}
-
-proc fail {message} {
-  say "FAIL $message"
-  close $::report_file
-  exit 1
-}
+source flow/scripts/report_file.tcl
 
 # Setup is read at SS and hold at FF, each in a session of its own.
 if {$corner ni {ss ff}} {

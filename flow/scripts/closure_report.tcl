@@ -7,18 +7,7 @@ set build_dir $::env(BUILD_DIR)
 set corner $::env(REPORT_CORNER)
 set_thread_count $::env(THREADS)
 
-# Report lines go to the terminal and to the report file.
-set report_file [open $::env(REPORT_FILE) w]
-proc say {line} {
-  puts $line
-  puts $::report_file $line
-}
-
-proc fail {message} {
-  say "FAIL $message"
-  close $::report_file
-  exit 1
-}
+source flow/scripts/report_file.tcl
 
 # Setup is read at SS and hold at FF, each in a session of its own.
 if {$corner ni {ss ff}} {

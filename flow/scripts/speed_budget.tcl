@@ -14,17 +14,7 @@ set_thread_count $::env(THREADS)
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 10.0}]
 set hold_pattern hold*
 
-set report_file [open $::env(REPORT_FILE) w]
-proc say {line} {
-  puts $line
-  puts $::report_file $line
-}
-
-proc fail {message} {
-  say "FAIL $message"
-  close $::report_file
-  exit 1
-}
+source flow/scripts/report_file.tcl
 
 foreach input [list $build_dir/6_final.odb $::env(SPEF)] {
   if {![file exists $input]} {
