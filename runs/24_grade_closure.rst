@@ -55,6 +55,17 @@ routed repair in every trial, so the routed repair moved no clock.
 Clock trees and the shift skew
 ------------------------------
 
+The clock-path transition limit went from 100 to 94 ps with the period, and the clock stage
+kept its 80 ps aim. The worst clock pin of each corner, both modes, before and after:
+
+==========  ==================  ==================
+Corner      1.3 (limit 100 ps)  C (limit 94 ps)
+==========  ==================  ==================
+SS          88.2 ps             82.4 ps
+TT          72.7 ps             71.6 ps
+FF          68.8 ps             70.5 ps
+==========  ==================  ==================
+
 C's clock trees, from the clock tree check at SS:
 
 ::
