@@ -1065,8 +1065,12 @@ is not made. The statistics carries and the match compare have the deepest logic
 gates) and would be the first to restructure at a higher grade.
 
 The clock-path transition limit follows the grade's period (94 ps, see Clock slew). Setup is
-repaired to 35 ps at SS on the global routes and to 20 ps on the extracted wires, twice the
-grade's 10 ps target, which leaves the hold repair room on paths that are short on both sides.
+repaired to 20 ps at SS on the extracted wires, twice the grade's 10 ps target, which leaves the
+hold repair room on paths that are short on both sides, and hold to 13 ps at FF, 3 ps over the
+target for the difference between the repair's extraction and the sign-off's. The repair on the
+global routes aims at 35 ps but takes itself back where it costs hold, which at 625 ps was the
+whole pass (run record 24). The release layout reads +23.7 ps of setup at SS and +12.4 ps of
+hold at FF.
 
 
 RTL freeze
