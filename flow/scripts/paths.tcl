@@ -1,4 +1,4 @@
-# Names and path shape, shared by the closure report and the speed budget (ps)
+# Names and path shape, shared by the closure report, case paths and speed budget (ps)
 
 # Names
 proc ps {seconds} {

@@ -120,11 +120,13 @@ foreach class $classes {
 set path_ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
   -slack_max $margin -sort_by_slack]
 set worst_end {}
+set path_classes {}
 foreach path_end $path_ends {
   set class [path_class $path_end]
   if {$class ni $classes} {
     fail "path class $class is not listed"
   }
+  lappend path_classes $class
   incr count($class)
   if {[$path_end slack] < 0} {
     incr failing($class)
@@ -169,14 +171,14 @@ foreach class $classes {
   }
   set path_end [dict get $worst_end $class]
   say "-- $class"
-  close $report_file
-  report_checks -path_delay max -from [[lindex [$path_end points] 0] pin] -to [$path_end pin] \
-    -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)
-  set report_file [open $::env(REPORT_FILE) a]
+  set command [list report_checks -path_delay max -from [[lindex [$path_end points] 0] pin] -to [$path_end pin] \
+    -fields {fanout cap slew} -digits 1]
+  with_output_to_variable text $command
+  say [string trimright $text]
 }
 say "== every endpoint under the margin"
-foreach path_end $path_ends {
-  say [format "%8s  %-16s %s -> %s" [ps [$path_end slack]] [path_class $path_end] \
+foreach path_end $path_ends class $path_classes {
+  say [format "%8s  %-16s %s -> %s" [ps [$path_end slack]] $class \
     [point_name [[lindex [$path_end points] 0] pin]] [get_full_name [$path_end pin]]]
 }
 say "PASS speed budget"
