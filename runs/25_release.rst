@@ -111,7 +111,10 @@ four-state                           no control output unknown
 hand-off constraints, models         every view within its bound
 ===================================  =================================
 
-The final stage counts 98,157 cells other than spares, 6,516 of them hold cells, and 961 clock
+``make check_floorplan`` on a rebuild of trial C's working tree at a later commit, whose final DEF
+is the release build's byte for byte, found 54 spare groups with every kind free, the farthest
+row point 32.41 um from one, and the 16 revision tie cells. The final stage counts 98,157 cells
+other than spares, 6,516 of them hold cells, and 961 clock
 buffers. The closure report of trial C (the same DEF) classes the hold cells by cause, beside
 release 1.3's (run record 18):
 
