@@ -36,6 +36,13 @@ patch = "tests/faults/root_gate_held_open.patch"
 fails = "bench"
 says = "root gate open on an idle direction"
 
+# A direction that takes a flit every five core cycles: only the throughput
+# run, which offers flits just faster than one every four cycles, sees it.
+[[fault]]
+patch = "tests/faults/deskew_stall_each_flit.patch"
+fails = "bench"
+says = "core cycles per flit, goal 4.0"
+
 # Views of the released layout: make views builds them from the final layout,
 # and make release_views copies them into views/.
 [[rebuilt]]
