@@ -34,8 +34,8 @@ Classes
 -------
 
 The budget script counts 104 endpoints under +10 ps and 27 below zero, against the sign-off's
-19. Its worst path is 0.6 ps worse than the sign-off's on the same endpoint. We did not trace
-the difference, which lies in how the two tools read the same parasitics.
+19. Its worst path is 0.6 ps worse than the sign-off's on the same endpoint. The difference is
+traced below (Budget against sign-off).
 
 ==================  =====  =======  =======  =====  =======  ==========
 Class               Under  Failing  Worst    Logic  Buffers  Hold cells
@@ -113,3 +113,50 @@ for the deep logic, and hold cells chosen again at the new period where 1.3 had 
 shared gates. The only RTL change that the event port could use, a register behind
 ``evt_ready``, would add a cycle to the ready handshake that the interface fixes. The hold
 miss on the scan hops is a matter of repair margins, taken up in the closure runs.
+
+Budget against sign-off
+-----------------------
+
+The budget script times in the router and the sign-off in OpenSTA, and the two timers differ
+in three ways on the same layout, parasitics, libraries and constraints. Reading the sign-off's
+17 library files (it drops one ``when`` from the clock gate's fall arcs), or reading the SPEF a
+second time after the constraints as the sign-off does, left the report unchanged. The
+sign-off's SPEF differs from the one that the budget read only in its ``*DATE`` line. The
+budget also counts output ports with the registers, where the sign-off lists them under a
+separate ``output_setup`` item. The runs below are scratch copies of the script on the 1.3
+layout, and were not committed.
+
+- **Tied inputs.** By default the router times gate inputs that share a net as switching
+  together, and the sign-off one at a time. ``_085773_`` (AO32x1) has A2 and A3 on
+  ``net9661``. Its delay is 59.82 ps by default and 51.81 ps with the router's setting for one
+  input at a time, the setting that the views use (``tools/views_timing.tcl``).
+- **Reference pin.** The constraints time the port budgets from the register whose clock
+  arrival is nearest the mean, through the sign-off's ``at_mean_arrival``. In the router that
+  procedure is built from public commands, and it chose
+  ``u_mirror0.stage_data[4][160]$_DFF_P_/CLK`` (326.82 ps), where the sign-off chose
+  ``u_mirror0.stage_data[7][190]$_DFF_P_/CLK`` (326.16 ps). That moves every event input by
+  about 0.6 ps.
+- **Output delay against a reference pin.** For ``evt_data[49]`` the router takes the early
+  clock path to the reference pin (``903.05 ^ ... /CLK``) and gives back 10.06 ps of
+  reconvergence pessimism, for a required time of 554.36 ps. OpenSTA takes the late path
+  (``951.16 ^ ... /CLK``, no reconvergence credit), for 592.41 ps. The event outputs read
+  about 38 ps worse in the router. We found no router setting that changes this.
+
+===================================  ======  ===================  ======================  ========
+Endpoint (slack, ps)                 As run  One input at a time  And the sign-off's pin  Sign-off
+===================================  ======  ===================  ======================  ========
+``u_mirror0.partial_difference[1]``  -2.21   +5.81                +5.81                   +5.82
+``u_events.shown[42]``               -3.42   +1.18                +1.74                   +1.79
+``u_events.shown[33]``               -0.97   -0.36                +0.20                   +0.22
+``evt_data[49]`` (output)            -2.70   -2.70                -2.08                   +35.54
+``u_events.trig_wait[0]`` (worst)    -8.44   -8.44                -7.88                   -7.835
+Failing endpoints                    27      24                   22                      19
+===================================  ======  ===================  ======================  ========
+
+The same script run in OpenROAD, reading the final DEF, gave 19 failing endpoints, worst
+-7.8 ps, and the sign-off's 95 endpoints under +10 ps, each within 0.1 ps of the sign-off's
+slack file. So the three timer differences account for all eight extra endpoints. The script
+is left as it is. Its classes and depths serve the budget, and the sign-off's count is the one
+that decides. The closure report and the case path script also time in the router without the
+one-input setting, which we did not measure.
+
