@@ -85,7 +85,8 @@ First review
      - At the PHY's rate a flit comes every 5.9 core cycles, so the goal of 4.0 could not be
        measured.
      - moderate
-     - The throughput run clocks the PHYs at 676 ps for a bounded number of flits.
+     - The throughput run clocks the PHYs 2 ps faster than the core (676 ps at 678 ps, 623 ps
+       at 625 ps) for a bounded number of flits.
      - ``throughput`` (``FIGURE core_cycles_per_flit``)
    * - 11
      - With ``evt_ready`` low, simultaneous triggers in both directions showed at cycle 6.

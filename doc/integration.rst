@@ -6,8 +6,8 @@ Integration notes
 single supply. It sits between the four PHY modules of the x32 link on its south side and the
 chip's event recorder, control processor and PLL on its north side. Its ports and registers
 are specified in the Flit link monitor interface document. Every figure below is that of the
-released layout, Release 1.4 in the README, the 1.6 GHz grade of revision 0x03, whose views
-stand in ``views/``.
+released layout, the 1.6 GHz grade of revision 0x03, built in Release 1.4 and signed off in
+Release 1.4.1 (README), whose views stand in ``views/``.
 
 
 Outline and pins
@@ -191,8 +191,9 @@ Speed grades
 ------------
 
 The block comes in two speed grades of the same function, revision 0x03 with ID 0x464C4D03, with
-the same outline, macros and pins. The 1.475 GHz grade is release 1.3 and the 1.6 GHz grade is
-release 1.4, and each has its own layout and views. Only ``core_clk`` differs (678 and 625 ps),
+the same outline, macros and pins. The 1.475 GHz grade is release 1.3. The 1.6 GHz grade is
+the layout and views of release 1.4, signed off in release 1.4.1. Each grade has its own layout
+and views. Only ``core_clk`` differs (678 and 625 ps),
 and with it the event port's budgets, which count from the core period. At 625 ps the 340 ps
 outside leaves the block 266 ps on each side of the event pins, and on the released layout the
 worst event paths keep +23.7 ps (``evt_ready`` in) and +63.5 ps (``evt_data`` out) at SS. The ID

@@ -1070,7 +1070,8 @@ hold repair room on paths that are short on both sides, and hold to 13 ps at FF,
 target for the difference between the repair's extraction and the sign-off's. The repair on the
 global routes aims at 35 ps but takes itself back where it costs hold, which at 625 ps was the
 whole pass (run record 24). The release layout reads +23.7 ps of setup at SS and +12.4 ps of
-hold at FF.
+hold at FF. Release 1.4.1 signs it off, with the bench's throughput run offering flits at the
+grade's rate (run record 26).
 
 
 RTL freeze
