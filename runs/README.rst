@@ -278,3 +278,14 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,088
      - `Release 1.4 <25_release.rst>`_
+   * - 26
+     - 8500678 (Release 1.4.1), a fresh clone's build at 6 threads; the bench change and the
+       planted fault from ``--only`` runs
+     - GDS, views, full sign-off with ``--record``, then ``--release``
+     - +23.7
+     - 0
+     - +12.4 (FF, shift)
+     - not read
+     - 0 router, 0 drc
+     - 53,088
+     - `Release 1.4.1 <26_release.rst>`_
