@@ -289,3 +289,13 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,088
      - `Release 1.4.1 <26_release.rst>`_
+   * - 27
+     - 8500678 (Release 1.4.1), the build of run 26; the sign-off's power check alone
+     - power breakdown, no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53,088
+     - `Power breakdown of release 1.4.1 <27_power_breakdown.rst>`_
