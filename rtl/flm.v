@@ -150,6 +150,7 @@ module flm #(
   );
 
   flm_elastic_buffer u_buffer0 (
+    .test_enable   (scan_en),
     .rx_clk        (rx_clk_int[0]),
     .rx_rst        (rx_rst[0]),
     .wr_en         (wr_en[0]),
@@ -214,6 +215,7 @@ module flm #(
   );
 
   flm_elastic_buffer u_buffer1 (
+    .test_enable   (scan_en),
     .rx_clk        (rx_clk_int[1]),
     .rx_rst        (rx_rst[1]),
     .wr_en         (wr_en[1]),
@@ -278,6 +280,7 @@ module flm #(
   );
 
   flm_elastic_buffer u_buffer2 (
+    .test_enable   (scan_en),
     .rx_clk        (rx_clk_int[2]),
     .rx_rst        (rx_rst[2]),
     .wr_en         (wr_en[2]),
@@ -342,6 +345,7 @@ module flm #(
   );
 
   flm_elastic_buffer u_buffer3 (
+    .test_enable   (scan_en),
     .rx_clk        (rx_clk_int[3]),
     .rx_rst        (rx_rst[3]),
     .wr_en         (wr_en[3]),
@@ -600,10 +604,14 @@ module flm #(
   flm_replay_mirror u_mirror0 (
     .clk        (mirror_clk0),
     .rst        (core_rst),
+    .core_clk   (core_clk),
+    .unit_enable(unit_enable0),
+    .test_enable(scan_en),
     .realign    (realign[0]),
     .beat_valid (beat_valid0),
     .beat_data  (beat_data0),
     .beat_index (beat_index0),
+    .pre_valid  (pre_status_valid0),
     .pre_seq    (pre_seq0),
     .pre_numbered(pre_numbered0),
     .st_valid   (st_valid[0]),
@@ -651,6 +659,9 @@ module flm #(
   flm_capture u_capture0 (
     .clk        (capture_clk0),
     .rst        (core_rst),
+    .core_clk   (core_clk),
+    .unit_enable(unit_enable0),
+    .test_enable(scan_en),
     .beat_valid (beat_valid0),
     .beat_data  (beat_data0),
     .beat_index (beat_index0),
@@ -785,10 +796,14 @@ module flm #(
   flm_replay_mirror u_mirror1 (
     .clk        (mirror_clk1),
     .rst        (core_rst),
+    .core_clk   (core_clk),
+    .unit_enable(unit_enable1),
+    .test_enable(scan_en),
     .realign    (realign[1]),
     .beat_valid (beat_valid1),
     .beat_data  (beat_data1),
     .beat_index (beat_index1),
+    .pre_valid  (pre_status_valid1),
     .pre_seq    (pre_seq1),
     .pre_numbered(pre_numbered1),
     .st_valid   (st_valid[1]),
@@ -836,6 +851,9 @@ module flm #(
   flm_capture u_capture1 (
     .clk        (capture_clk1),
     .rst        (core_rst),
+    .core_clk   (core_clk),
+    .unit_enable(unit_enable1),
+    .test_enable(scan_en),
     .beat_valid (beat_valid1),
     .beat_data  (beat_data1),
     .beat_index (beat_index1),

@@ -7,6 +7,9 @@
 module flm_capture (
   input              clk,
   input              rst,
+  input              core_clk,
+  input              unit_enable,
+  input              test_enable,
 
   input              beat_valid,
   input      [511:0] beat_data,
@@ -159,12 +162,22 @@ module flm_capture (
   end
 
   wire [511:0] memory_rdata;
+  wire         memory_clk;
+
+  // The macros' clock runs only in cycles with a write or a register read. Its gate takes
+  // the core clock beside the unit's root gate, qualified by that gate's enable.
+  flm_clock_gate u_memory_gate (
+    .clk        (core_clk),
+    .enable     (unit_enable & memory_enable),
+    .test_enable(test_enable),
+    .gclk       (memory_clk)
+  );
 
   genvar column;
   generate
     for (column = 0; column < 4; column = column + 1) begin : g_column
       flm_sram_256x128 u_sram (
-        .clk  (clk),
+        .clk  (memory_clk),
         .ce   (memory_enable),
         .we   (memory_write),
         .addr (memory_address),

@@ -3,6 +3,7 @@
 // codes through two-flop synchronizers and are converted back to binary on the far side. The marker
 // address crosses as held data, captured in the core when the synchronized marker toggle changes.
 module flm_elastic_buffer (
+  input            test_enable,
   input            rx_clk,
   input            rx_rst,
   input            wr_en,
@@ -36,46 +37,64 @@ module flm_elastic_buffer (
     end
   endfunction
 
+  // Macro clocks, running only in cycles with a write or a read
+  wire write_clk;
+  wire read_clk;
+
+  flm_clock_gate u_write_gate (
+    .clk        (rx_clk),
+    .enable     (wr_en),
+    .test_enable(test_enable),
+    .gclk       (write_clk)
+  );
+
+  flm_clock_gate u_read_gate (
+    .clk        (core_clk),
+    .enable     (rd_en),
+    .test_enable(test_enable),
+    .gclk       (read_clk)
+  );
+
   // Storage
   flm_regfile_64x64 u_regfile0 (
-    .wclk (rx_clk),
+    .wclk (write_clk),
     .wen  (wr_en),
     .waddr(wr_addr),
     .wdata(wr_data[63:0]),
-    .rclk (core_clk),
+    .rclk (read_clk),
     .ren  (rd_en),
     .raddr(rptr[5:0]),
     .rdata(rd_data[63:0])
   );
 
   flm_regfile_64x64 u_regfile1 (
-    .wclk (rx_clk),
+    .wclk (write_clk),
     .wen  (wr_en),
     .waddr(wr_addr),
     .wdata(wr_data[127:64]),
-    .rclk (core_clk),
+    .rclk (read_clk),
     .ren  (rd_en),
     .raddr(rptr[5:0]),
     .rdata(rd_data[127:64])
   );
 
   flm_regfile_64x64 u_regfile2 (
-    .wclk (rx_clk),
+    .wclk (write_clk),
     .wen  (wr_en),
     .waddr(wr_addr),
     .wdata(wr_data[191:128]),
-    .rclk (core_clk),
+    .rclk (read_clk),
     .ren  (rd_en),
     .raddr(rptr[5:0]),
     .rdata(rd_data[191:128])
   );
 
   flm_regfile_64x64 u_regfile3 (
-    .wclk (rx_clk),
+    .wclk (write_clk),
     .wen  (wr_en),
     .waddr(wr_addr),
     .wdata(wr_data[255:192]),
-    .rclk (core_clk),
+    .rclk (read_clk),
     .ren  (rd_en),
     .raddr(rptr[5:0]),
     .rdata(rd_data[255:192])

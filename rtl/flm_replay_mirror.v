@@ -7,12 +7,16 @@
 module flm_replay_mirror (
   input              clk,
   input              rst,
+  input              core_clk,
+  input              unit_enable,
+  input              test_enable,
   input              realign,
 
   input              beat_valid,
   input      [511:0] beat_data,
   input        [1:0] beat_index,
 
+  input              pre_valid,
   input        [9:0] pre_seq,
   input              pre_numbered,
   input              st_valid,
@@ -216,13 +220,50 @@ module flm_replay_mirror (
   assign bank_enable[0] = (access_read | access_write) & ~access_slot[6];
   assign bank_enable[1] = (access_read | access_write) & access_slot[6];
 
+  // Bank clocks
+  // A bank's gate opens for every beat of a numbered flit in that bank at the mirror stage,
+  // whether or not the beat is then written or compared. The enable is registered a cycle
+  // ahead from the delay line and the flit's number, so it stays out of the slot lookup.
+  // The gates take the core clock beside the unit's root gate, qualified by the root gate's
+  // own enable, so the banks can be clocked ahead of the registers that feed them.
+  reg  [1:0] bank_open;
+  reg        open_numbered;
+
+  wire next_beat = pre_valid | stage_valid[5];
+  wire next_numbered = pre_valid ? pre_numbered : open_numbered;
+  wire next_slot_high = pre_valid ? pre_seq[6] : access_slot[6];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bank_open <= 2'b00;
+      open_numbered <= 1'b0;
+    end else begin
+      bank_open[0] <= next_beat & next_numbered & ~next_slot_high;
+      bank_open[1] <= next_beat & next_numbered & next_slot_high;
+      open_numbered <= next_numbered;
+    end
+  end
+
   genvar bank;
   genvar column;
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
+      wire bank_clk;
+      wire gate_enable = unit_enable & bank_open[bank];
+
+      flm_clock_gate u_bank_gate (
+        .clk        (core_clk),
+        .enable     (gate_enable),
+        .test_enable(test_enable),
+        .gclk       (bank_clk)
+      );
+
+      bank_gated: assert property (@(posedge clk) disable iff (rst) bank_enable[bank] |-> gate_enable)
+        else $error("mirror bank %0d accessed with its clock gate shut", bank);
+
       for (column = 0; column < 4; column = column + 1) begin : g_column
         flm_sram_256x128 u_sram (
-          .clk  (clk),
+          .clk  (bank_clk),
           .ce   (bank_enable[bank]),
           .we   (access_write),
           .addr (access_address),
