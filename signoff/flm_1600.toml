@@ -1,8 +1,8 @@
 include = "signoff/flm_1600.limits.toml"
 design = "design.json"
 
-# Targets of release 1.4: 10 ps of setup at SS and of hold at FF in both
-# modes, and full-load power within 1.3's 230.3 mW scaled to 1.6 GHz, plus 2%.
+# Kept margins of the grade: 10 ps of setup at SS and of hold at FF in both
+# modes. The power goal is the grade's limit of 178 mW from release 1.5 on.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
@@ -10,10 +10,6 @@ min = 0.010
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
-
-[[goal]]
-figure = "power_mw"
-max = 254.8
 
 [vars]
 build = "build/flm"
@@ -42,6 +38,13 @@ says = "root gate open on an idle direction"
 patch = "tests/faults/deskew_stall_each_flit.patch"
 fails = "bench"
 says = "core cycles per flit, goal 4.0"
+
+# A mirror bank whose clock gate opens a cycle late: each flit's first beat
+# in that bank gets no edge.
+[[fault]]
+patch = "tests/faults/mirror_bank_gate_late.patch"
+fails = "bench"
+says = "mirror bank 0 accessed with its clock gate shut"
 
 # Views of the released layout: make views builds them from the final layout,
 # and make release_views copies them into views/.
