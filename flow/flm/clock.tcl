@@ -19,6 +19,7 @@ set_wire_rc -clock -layer M5
 # of hold buffers. Their clock pins come off here and go back on the
 # register tree of the same clock once it is built.
 set macro_clock_pins {}
+set macro_gates [dict create]
 foreach inst [$block_db getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -36,6 +37,31 @@ foreach inst [$block_db getInsts] {
   }
 }
 puts "clock: [llength $macro_clock_pins] macro clock pins taken off"
+
+# Macro clock gates
+# Each macro group has a clock gate of its own, which drives nothing but the
+# group's clock pins. Left on its tree, the gate would be clocked as late as
+# the registers, and its macros a gate and a buffer later still, so the gate
+# comes off too and goes back on higher up, with the macros.
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set gate_name [$driver getName]
+  if {![dict exists $macro_gates $gate_name]} {
+    set clock_pin [$driver findITerm CLK]
+    dict set macro_gates $gate_name [list $driver [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+puts "clock: [dict size $macro_gates] macro clock gates taken off"
 
 # Trees
 # Every clock gets its own tree from its port. core_clk enters at the north
@@ -100,24 +126,28 @@ proc input_net {inst} {
 }
 
 # A macro clock pin loads as much as a dozen registers, so it gets a strong
-# buffer of its own, which stands halfway between the driver of the net it
-# hangs on and the macro's pin. Beside the driver, the long wire behind it
-# clocked a fakeram 60 ps after its registers, and the clock stage needed
-# 800 more hold buffers. At the pin, the wire loaded the upper net.
+# buffer of its own. Every macro group has its own clock gate, and the
+# group's buffers stand beside the gate, which is weak: with the buffers
+# halfway to the pins, its wires cost 66 ps.
 #
-# The macro should see its edge ahead of the registers, since its inputs
-# need about 50 ps of hold, but the skew limit counts it. The buffer climbs
-# from the nearest leaf's parent net one buffer level at a time while the
-# macro's edge, estimated as the upper driver's arrival and macro_path,
-# stays within macro_lead of the latest register of its clock. macro_path
-# is the macro buffer and its wires at the slow corner, 55 to 83 ps from the
-# driver to the pin on a routed trial. A fixed two levels served in release
-# 1.1, but in a shallower tree they reached a trunk net of 20 loads, where
-# 28 macros came over 47 ps early and their wires gave the trunk a 136 ps
-# edge.
+# A macro's inputs need about 50 ps of hold, so an edge ahead of the registers
+# saves hold buffers, but the skew limit counts the macros. The gate hangs
+# on the tree where its macros' edge, estimated from the upper driver's
+# arrival, comes closest to its aim. The estimate adds the gate's feed
+# (below) and gate_path, the gate, the buffer and its wire to the pin, about
+# 100 ps at the slow corner (30 and 70 ps on a trial). The upper levels of a
+# tree lie near its middle and the groups at the die's edges, so the feed
+# counts: without it, a mirror bank's gate came at the end of a 150 um wire,
+# and its macros 30 ps after the registers.
+#
+# The first aim is the latest register of the macros' clock as estimated
+# here, and the padding below judges each group again. Aimed 35 ps ahead of
+# the latest register, as the ungated macros of earlier releases were, the
+# gated macros came 80 ps ahead of it after routing and the core skew read
+# 102 ps (run record 28).
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set macro_lead 35.0
-set macro_path 62.0
+set gate_path 100.0
+set dbu [$block_db getDefUnits]
 
 proc pin_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
@@ -137,12 +167,15 @@ proc buffer_driven {net} {
 }
 
 # Feeds
-# A clock mux or gate never drives macro buffers. The rx_clk2 mux's AO22x2
-# drove its tree's root, a clock gate and four macro buffers with their
-# wires at a 149 ps edge at the slow corner, so macro buffers on such a net
-# hang from one BUFx16f of their own beside its driver.
-set feed_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set macro_feeds [dict create]
+# A tree's net never drives a macro gate's long wire itself. Loaded so, the
+# upper nets took the latest core register from 348 to 364 ps. One feed
+# shared by three gates took 147 ps over its branches. Each gate therefore
+# gets a chain of its own from the net's driver, a BUFx12f every 100 um or
+# less, about 42 ps a step at the slow corner.
+set feed_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_step 100.0
+set feed_delay 42.0
+set feeds 0
 
 # A buffer on net, driving a new clock net name_out and the given loads,
 # placed at location and kept from repair
@@ -162,15 +195,25 @@ proc hang_buffer {master name net location {loads {}}} {
   return $buffer
 }
 
-proc macro_feed {net} {
-  global feed_buffer macro_feeds
-  set name [$net getName]
-  if {![dict exists $macro_feeds $name]} {
-    set location [[[driver_of_net $net] getInst] getLocation]
-    dict set macro_feeds $name \
-      [hang_buffer $feed_buffer "clkbuf_macro_feed_[expr {[dict size $macro_feeds] + 1}]" $net $location]
+proc feed_steps {driver x y} {
+  global feed_step dbu
+  lassign [$driver getAvgXY] found driver_x driver_y
+  expr {max(1, int(ceil((abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) / $feed_step)))}
+}
+
+# A chain of steps from net's driver towards x y, whose last net is returned
+proc gate_feed {net x y steps} {
+  global feed_buffer feeds
+  set driver [driver_of_net $net]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {($step - 1.0) / $steps}]
+    set location [list [expr {round($driver_x + $fraction * ($x - $driver_x))}] \
+      [expr {round($driver_y + $fraction * ($y - $driver_y))}]]
+    set buffer [hang_buffer $feed_buffer "clkbuf_macro_feed_[incr feeds]" $net $location]
+    set net [[$buffer findITerm Y] getNet]
   }
-  dict get $macro_feeds $name
+  return $net
 }
 
 # Clock arrivals at the slow corner
@@ -202,9 +245,7 @@ proc span_centre {arrivals} {
   expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
 }
 
-# Each macro's edge is aimed at macro_lead ahead of the latest register of
-# its clock, the core clock or, for a regfile's write clock, its module's rx
-# clock.
+# Latest registers of the core clock and of each module's rx clock
 set rx_and_cfg {rx_clk0 rx_clk1 rx_clk2 rx_clk3 cfg_clk}
 estimate_parasitics -placement
 set latest_register(core_clk) [tcl::mathfunc::max {*}[sink_arrivals core_clk $rx_and_cfg 0]]
@@ -212,55 +253,162 @@ foreach module {0 1 2 3} {
   set latest_register(rx_clk$module) [tcl::mathfunc::max {*}[sink_arrivals rx_clk$module {} 0]]
 }
 
+# The net that a gate with its macros around x y hangs on. The candidates
+# are the nets above the four nearest leaves of its clock's tree, up to the
+# tree's clock mux. The estimate is not monotonic up a tree, since the upper
+# levels lie further off, so every candidate is estimated, and the one
+# nearest the target wins. An early one gets further steps in its feed while
+# they bring it nearer.
+proc hang_parent {net x y target} {
+  global gate_path feed_delay
+  set leaves {}
+  foreach leaf [leaf_nets $net 0] {
+    lassign [[driver_of_net $leaf] getAvgXY] found leaf_x leaf_y
+    lappend leaves [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+  }
+  if {[llength $leaves] == 0} {
+    return ""
+  }
+  set best ""
+  foreach entry [lrange [lsort -real -index 0 $leaves] 0 3] {
+    set candidate [input_net [[driver_of_net [lindex $entry 1]] getInst]]
+    while {[driver_of_net $candidate] ne ""} {
+      set driver [driver_of_net $candidate]
+      set steps [feed_steps $driver $x $y]
+      set estimate [expr {[driver_arrival $candidate] + $feed_delay * $steps + $gate_path}]
+      if {$estimate < $target} {
+        set extra [expr {round(($target - $estimate) / $feed_delay)}]
+        incr steps $extra
+        set estimate [expr {$estimate + $extra * $feed_delay}]
+      }
+      if {$best eq "" || abs($estimate - $target) < abs($best_estimate - $target)} {
+        set best $candidate
+        set best_steps $steps
+        set best_estimate $estimate
+      }
+      if {![buffer_driven $candidate]} {
+        break
+      }
+      set candidate [input_net [$driver getInst]]
+    }
+  }
+  puts [format "clock: gate at %.0f %.0f hangs on %s in %d steps, estimate %.1f ps, target %.1f ps" \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$best getName] $best_steps $best_estimate $target]
+  return [gate_feed $best $x $y $best_steps]
+}
+
+proc macro_clock {iterm} {
+  if {[[$iterm getMTerm] getName] eq "wclk" && [regexp {^u_buffer(\d)} [pin_name $iterm] -> module]} {
+    return rx_clk$module
+  }
+  return core_clk
+}
+
+# Macro clock gates back on
+# Each gate stands among its macros, with their buffers beside it, so the
+# long wire is the tree's to drive. Its output becomes a clock net, which
+# repair leaves alone: as a signal net it took a repair buffer and clocked
+# the macros 40 ps after the registers. The gate is an ICGx8DC in LVT, like
+# the tree's buffers: an ICGx4 took 56 ps to its four buffers.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set rehung 0
+set gate_groups [dict create]
 set core_macro_buffers {}
 set rx_macro_buffers {}
 set macro_parents [dict create]
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance inf
-  foreach leaf [leaf_nets $net 0] {
-    lassign [[driver_of_net $leaf] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+dict for {gate_name entry} $macro_gates {
+  lassign $entry gate net
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set pins [lmap macro_entry $macro_clock_pins {
+    if {[[lindex $macro_entry 1] getName] ne [$gate_net getName]} {
+      continue
     }
+    lindex $macro_entry 0
+  }]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  if {$best eq ""} {
-    $iterm connect $net
-    continue
+  set location [list [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}]]
+  set clock [macro_clock [lindex $pins 0]]
+  set parent [hang_parent $net {*}$location $latest_register($clock)]
+  if {$parent eq ""} {
+    error "no tree for the clock gate $gate_name"
   }
-  set pin [pin_name $iterm]
-  set clock core_clk
-  if {[[$iterm getMTerm] getName] eq "wclk" && [regexp {^u_buffer(\d)} $pin -> module]} {
-    set clock rx_clk$module
-  }
-  set target [expr {$latest_register($clock) - $macro_lead}]
-  set parent [input_net [[driver_of_net $best] getInst]]
-  while {[buffer_driven $parent]} {
-    set above [input_net [[driver_of_net $parent] getInst]]
-    if {![buffer_driven $above] || [driver_arrival $above] + $macro_path < $target} {
-      break
-    }
-    set parent $above
-  }
-  if {![buffer_driven $parent]} {
-    set parent [[[macro_feed $parent] findITerm Y] getNet]
-  }
+  [$gate findITerm CLK] connect $parent
   dict set macro_parents [$parent getName] $parent
-  lassign [[[driver_of_net $parent] getInst] getLocation] upper_x upper_y
-  set location [list [expr {round(($upper_x + $pin_x) / 2.0)}] [expr {round(($upper_y + $pin_y) / 2.0)}]]
-  set buffer [hang_buffer $macro_buffer "clkbuf_macro_[incr rehung]" $parent $location [list $iterm]]
-  if {$clock eq "core_clk"} {
-    lappend core_macro_buffers [list $buffer $pin]
-  } else {
-    lappend rx_macro_buffers [list $buffer $pin u_rx_clk_mux$module.u_mux]
+  $gate swapMaster $gate_master
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  $gate_net setSigType CLOCK
+  set_dont_touch [get_cells $gate_name]
+  dict set gate_groups $gate_name [list $gate $pins $clock]
+
+  foreach iterm $pins {
+    set pin [pin_name $iterm]
+    set buffer [hang_buffer $macro_buffer "clkbuf_macro_[incr rehung]" $gate_net $location [list $iterm]]
+    if {$clock eq "core_clk"} {
+      lappend core_macro_buffers [list $buffer $pin]
+    } else {
+      regexp {^u_buffer(\d)} $pin -> module
+      lappend rx_macro_buffers [list $buffer $pin u_rx_clk_mux$module.u_mux]
+    }
   }
 }
-puts "clock: $rehung of [llength $macro_clock_pins] macro clock pins buffered from the register trees, [dict size $macro_feeds] feeds"
+if {$rehung != [llength $macro_clock_pins]} {
+  error "[expr {[llength $macro_clock_pins] - $rehung}] macro clock pins are behind no clock gate of their own"
+}
+puts "clock: $rehung macro clock pins buffered behind [dict size $macro_gates] gates, $feeds feed buffers"
+
+# Gate padding
+# The estimates above take the signal wires' figures for every net once the
+# tree stands, and after routing the gated macros came 17 to 80 ps ahead of
+# them, most where a feed had steps to spare. With M5's figures for every
+# wire, the estimate on a routed layout read its registers within 7 ps and
+# its macros 8 to 22 ps late. So each group is judged again on M5 wires and
+# aimed at pad_lead ahead of the latest register of its clock: while its
+# latest macro is more than half a pad ahead of that, a BUFx12f goes in
+# front of its gate. The lead saves hold cells at the macros' inputs, which
+# need 50 ps of hold. Aimed at the latest register itself, the macros came
+# 300 to 323 ps after routing, within the registers' 282 to 324 ps, but the
+# macro inputs took 4,905 hold cells against 3,612 in release 1.4.1.
+set pad_lead 15.0
+set_wire_rc -signal -layer M5
+estimate_parasitics -placement
+set pad_target(core_clk) [expr {[tcl::mathfunc::max {*}[sink_arrivals core_clk $rx_and_cfg 0]] - $pad_lead}]
+foreach module {0 1 2 3} {
+  set pad_target(rx_clk$module) [expr {[tcl::mathfunc::max {*}[sink_arrivals rx_clk$module {} 0]] - $pad_lead}]
+}
+
+proc group_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap iterm $pins { pin_arrival [pin_name $iterm] }]
+}
+
+set pad_step 16.0
+set pads 0
+dict for {gate_name group} $gate_groups {
+  lassign $group gate pins clock
+  set added 0
+  while {$added < 8 && [group_arrival $pins] < $pad_target($clock) - $pad_step / 2.0} {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    unset_dont_touch [get_cells $gate_name]
+    $clock_pin disconnect
+    hang_buffer $feed_buffer "clkbuf_macro_pad_[incr pads]" $net [$gate getLocation] [list $clock_pin]
+    set_dont_touch [get_cells $gate_name]
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s with %d pads, macros at %.1f ps, aim %.1f ps (M5 wires)" \
+    $gate_name $added [group_arrival $pins] $pad_target($clock)]
+}
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # Drivers of the macro buffers
 # The tree builder sized each driver for its own loads. A driver whose net
@@ -382,7 +530,6 @@ if {$root_net eq ""} {
 
 set chain_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set chain_step 100.0
-set dbu [$block_db getDefUnits]
 set chains 0
 foreach mux [concat [lmap module {0 1 2 3} { string cat u_rx_clk_mux $module .u_mux }] u_cfg_clk_mux.u_mux] {
   set input [[$block_db findInst $mux] findITerm B1]

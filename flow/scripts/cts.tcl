@@ -11,6 +11,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/flm/clock.tcl
 source flow/scripts/scan_reorder.tcl
 
+# Gray pointer flops
+# Sources and first stages keep their size from here on, once the chains are
+# stitched for good. This stage's repair once made one source an SDFHx3,
+# whose output came 27 ps after its six neighbours', and its bus's spread
+# went from 22 to 42 ps.
+set gray_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_(front_end\d\.wr_gray|buffer\d\.rd_gray|buffer\d\.u_[wr]ptr_sync\.stage1_q)\\?\[} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr gray_flops
+  }
+}
+if {$gray_flops != 112} {
+  error "$gray_flops Gray source and first-stage flops, not 112"
+}
+
 # Port budgets
 # The SDCs set their port delays against the mean clock arrival once a tree
 # exists, so both modes are read now.
