@@ -9,6 +9,7 @@
 #                 tests/cases/checks_clock_feed.tcl   (the shift clock's feed into a clock mux heavily loaded)
 #   slvt_share    tests/cases/checks_slvt_share.v     (three of four cells SLVT)
 #   idle_power    tests/cases/checks_idle_power.txt   (idle window inside the traffic)
+#   idle_clocks   tests/cases/checks_idle_clocks_gate_open.sed (module 0's buffer read gate held open)
 #   scan_shift    tests/cases/checks_scan_chains.txt  (chain 3 recorded as inverting)
 #                 tests/cases/checks_scan_enable.sed  (a pointer second stage with scan enable low)
 #   four_state    tests/cases/checks_four_state.v     (evt_valid from a flop without reset)
@@ -17,7 +18,7 @@
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_ENV = BUILD=$(BUILD) CHECK_DIR=$(CHECK_DIR) VERILATOR=$(VERILATOR) TIMER=$(PNR)
-CHECKS := outline gray_buses clock_trees slvt_share idle_power scan_shift four_state
+CHECKS := outline gray_buses clock_trees slvt_share idle_power idle_clocks scan_shift four_state
 CLOCK_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
 KIT_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_$(vt)_TT_nldm_2*.lib*))
 
@@ -105,6 +106,36 @@ $(POWER_BENCH): $(CHECK_DIR)/power_bench.sig | $(CHECK_DIR)/cells.v
 
 check_idle_power: $(POWER_BENCH) $(CHECK_DIR)/6_final.spef
 	@$(CHECK_ENV) checks/idle_power.sh $(POWER_BENCH) $(CHECK_DIR) $(CASE)
+
+# Macro clock edges in the window dumps of the idle power check. Its run is
+# repeated here only where its log is older than the bench, so make targets
+# runs the bench once. Where that run fails, the dumps it leaves are judged
+# by their age and windows.
+$(CHECK_DIR)/power/workload.log: $(POWER_BENCH) $(CHECK_DIR)/6_final.spef
+	@$(CHECK_ENV) checks/idle_power.sh $(POWER_BENCH) $(CHECK_DIR) || echo "idle power check failed, its dumps are read as they are"
+
+# A case is a sed script. The edited copy of the netlist gets a bench and a
+# workload run of its own, so the idle power check's files stay as they are.
+IDLE_CLOCKS_DIR := $(CHECK_DIR)/idle_clocks
+IDLE_CLOCKS_BENCH := $(IDLE_CLOCKS_DIR)/obj/Vidle_power_tb
+
+$(IDLE_CLOCKS_DIR)/netlist.v.sig: $(CASE) $(BUILD)/6_final.v FORCE
+	$(call sign)
+
+$(IDLE_CLOCKS_DIR)/netlist.v: $(IDLE_CLOCKS_DIR)/netlist.v.sig
+	sed -f $(CASE) $(BUILD)/6_final.v > $@ || { rm -f $@; exit 1; }
+	@! cmp -s $(BUILD)/6_final.v $@ || { echo "FAIL idle clocks: $(CASE) leaves the netlist unchanged"; rm -f $@; exit 1; }
+
+$(IDLE_CLOCKS_BENCH): $(IDLE_CLOCKS_DIR)/netlist.v $(filter-out $(BUILD)/6_final.v,$(POWER_SOURCES)) | $(CHECK_DIR)/cells.v
+	$(VERILATOR) --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique --timescale 1ns/1ps -j $(THREADS) --build-jobs $(THREADS) -O1 \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module idle_power_tb \
+		-Mdir $(IDLE_CLOCKS_DIR)/obj $(CHECK_DIR)/cells.v $(subst $(BUILD)/6_final.v,$<,$(POWER_SOURCES)) \
+		> $(IDLE_CLOCKS_DIR)/build.log 2>&1 || { tail -20 $(IDLE_CLOCKS_DIR)/build.log; exit 1; }
+	touch $@
+
+check_idle_clocks: $(if $(CASE),$(IDLE_CLOCKS_BENCH),$(CHECK_DIR)/power/workload.log)
+	@checks/idle_clocks.sh $(if $(CASE),$(IDLE_CLOCKS_DIR)/netlist.v $(IDLE_CLOCKS_DIR) $(IDLE_CLOCKS_BENCH),$(BUILD)/6_final.v $(CHECK_DIR)/power)
 
 # A scan shift case is either a chains file or a sed script (.sed) that
 # edits a copy of the netlist.
