@@ -21,8 +21,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
   -guide_file $build_dir/5_route.guide
 
 # Repair on global routes
+# Slew is repaired to 10% under the limits. Repaired to the limit itself, a
+# BUFx2 that the repair had put in the scan enable tree drove six buffers at
+# 321.4 ps on sign-off's extraction, over the 320 ps limit.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 # Setup is repaired here to 35 ps at SS, 15 ps over the routed repair's aim,
 # so that the hold repair that follows sees the paths as they will stay.
 # Repaired on extracted wires after routing instead, the evt_ready paths
