@@ -595,3 +595,87 @@ below, each with its failing case. Rows R11 to R19 give the fix and what covers 
      - minor
      - Run record 22 and the budget script landed before the grade's layout work.
      - run record 22
+
+
+Power recovery review
+=====================
+
+Before release 1.5 was designed, a review that saw the specification and the plan's power
+recovery section worked ordinary operation, mode changes and resets, and the budgets through it,
+and reported rows 14 to 17. Rows R20 to R24 were found while the change was built and checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 34 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - A new gate whose enable register powers up set keeps its group clocked at idle, where
+       no root gate stands in front of the buffer ports, so one read port runs at 17.2 mW.
+     - serious
+     - Every new gate's enable comes from registers that its domain's reset clears, so the gate
+       is closed from the first reset edge on. The root gates already open during the core
+       reset.
+     - the bench's reset runs from a random start state; ``idle_clocks`` (no macro clock edge
+       in the netlist's idle window) with its bad case of a gate held open
+   * - 15
+     - The expected figure rested on standard-cell power that two checks gave as 20.2 and
+       96.85 mW, and the write gates save nothing at link rate.
+     - moderate
+     - The figures were reconciled before any RTL change (the sign-off averages the whole
+       workload, in which the link is busy 8.6% of the time), and the write gates are stated
+       to save power at idle and between bursts only.
+     - run record 27
+   * - 16
+     - A goal of 180 mW is not a cut of a quarter (237.7 x 0.75 = 178.3 mW).
+     - moderate
+     - The goal is 178 mW.
+     - sign-off goal ``power_mw`` in the grade's limits; run record 28
+   * - 17
+     - An exact mirror bank enable is known only from the pointer loop, a cycle ahead, and
+       would become a second endpoint of that loop, timed at the gate's early clock pin.
+     - moderate
+     - The bank gates open on every beat of a numbered flit in their bank, from a register
+       loaded a cycle ahead from the delay line and the flit's number. The macros' chip
+       enable stays exact.
+     - the mirror's bank assertion in every bench run; the planted fault
+       ``mirror_bank_gate_late``; setup at SS in sign-off
+   * - R20
+     - A gate left on its tree like a register is clocked with the registers, and its macros
+       a gate and a buffer later: the first trial clocked the mirror banks 73 ps and the write
+       ports 100 ps after the latest register of their clock.
+     - serious
+     - The mirror and capture gates take ``core_clk`` beside the root gate. The clock stage
+       takes each gate off its tree and hangs it back where its macros' edge comes nearest the
+       latest register, through a feed chain of its own.
+     - ``clock_trees`` at six mode-corners; run record 28
+   * - R21
+     - The gate's output net stayed a signal net, so repair put a buffer on it and clocked the
+       macros 40 ps later.
+     - moderate
+     - The clock stage makes it a clock net.
+     - ``clock_trees``; the clock stage's report of macro arrivals
+   * - R22
+     - The idle power check counts standard cells only, so a macro clock left running at idle
+       would pass it.
+     - moderate
+     - The ``idle_clocks`` check counts the edges on all 56 macro clock pins in the idle window.
+     - ``idle_clocks`` and its bad case; it also fails on the release 1.4.1 netlist
+   * - R23
+     - The bank assertion first read the enable register, not the gate's own enable, so a
+       gate whose enable was delayed on its way passed the assertion.
+     - minor
+     - The assertion reads the enable that the gate gets. The bench's compare events caught the
+       late gate as well.
+     - the planted fault ``mirror_bank_gate_late``
+   * - R24
+     - The clock stage's repair made one Gray source flop an SDFHx3, whose output came 27 ps
+       after its six neighbours', and the bus's spread went to 41.7 ps against the grade's
+       40 ps.
+     - moderate
+     - The Gray sources and first stages keep their size from the clock stage on.
+     - ``gray_buses`` (18.6 ps on the release layout)

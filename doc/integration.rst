@@ -305,32 +305,83 @@ chains.
 Power
 =====
 
+From release 1.5 each macro group has a clock gate of its own (see the plan's Macro clock
+gates), so the macros draw clock power only while they are accessed. The block's power at full
+load is 301.6 mW at TT: the idle check's standard cells and macros in the busy window of
+the workload, in which both directions carry flits at link rate, plus the limits'
+``power.macro_mw`` of 88.0 mW. At idle, with the link trained and ``phy_valid`` low, it is
+104.0 mW on the same terms. The sign-off's figure, 122.6 mW, averages the whole workload
+run, whose link carries flits 8.6% of the time and whose registers are read for most of it, so
+it lies between the two. Every macro figure rests on the kit's typical-only macro views, which
+charge a deselected clock edge in full, and is an estimate. A compiled SRAM charges far less for
+it, so on silicon the saving of the gates would be smaller.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 22 32
+   :widths: 40 20 20 20
 
-   * - Figure (TT)
-     - Value
+   * - Figure (TT), from the release's record run
+     - Release 1.4.1
+     - Release 1.5
      - Source
-   * - Whole block, sign-off activity
-     - 237.6 mW
+   * - Whole block, sign-off workload
+     - 237.7 mW
+     - 122.6 mW
      - sign-off power check
    * - of which in the 40 macros
-     - 217.5 mW (92%)
+     - 217.6 mW
+     - 102.7 mW
      - sign-off power check
-   * - Standard cells, full load (busy window of the workload)
-     - 96.85 mW
+   * - Whole block, full load (busy window)
+     - 405.8 mW
+     - 301.6 mW
+     - own idle power check, with ``power.macro_mw``
+   * - Whole block, idle
+     - 216.0 mW
+     - 104.0 mW
+     - own idle power check, with ``power.macro_mw``
+   * - Standard cells, full load
+     - 96.98 mW
+     - 96.63 mW
      - own idle power check
-   * - Standard cells, idle (link trained, valid low)
-     - 10.93 mW (11.28%)
+   * - Standard cells, idle
+     - 10.93 mW (11.27%)
+     - 10.82 mW (11.19%)
      - own idle power check
 
-The two checks use different activity, so their standard-cell figures differ. The idle check
-leaves the macros out.
+By macro group, on the sign-off's workload at TT (run record 28, which also gives the clock edge
+shares). At idle every group's clock is stopped, and each group keeps only its leakage and
+``power.macro_mw``.
 
-The block's static IR drop is 1.49% on VDD and 1.54% on VSS of the 2.5% per rail that the
-specification allows, in the sign-off run of the released layout at 3.0 mW per 256x128 macro and 1.0 mW per
-64x64. The analysis feeds the grid at micro-bumps on a 50 um square grid per rail, VSS 25 um off
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macro group
+     - Release 1.4.1
+     - Release 1.5
+     - Release 1.5 at idle
+   * - each mirror bank (4 fakerams)
+     - 14.60 mW
+     - 12.83 to 12.96 mW
+     - 12.52 mW
+   * - each capture (4 fakerams)
+     - 14.59 mW
+     - 12.76 to 12.83 mW
+     - 12.52 mW
+   * - each module's buffer, read and write ports and regfiles (4 regfiles)
+     - 32.52 mW
+     - 6.38 mW
+     - 4.52 mW
+   * - all 40 macros
+     - 217.64 mW
+     - 102.72 mW
+     - 93.2 mW
+
+The block's static IR drop is 0.93% on VDD and 0.56% on VSS of the 2.5% per rail that the
+specification allows, in the sign-off run of release 1.5 at the workload's power with 3.0 mW per
+256x128 macro and 1.0 mW per 64x64 (release 1.4.1: 1.49% and 1.54%). A workload that keeps the
+link busy draws more, and the drop follows. The analysis feeds the grid at micro-bumps on a 50 um square grid per rail, VSS 25 um off
 VDD in both directions, with the first VDD bump at (12.5, 12.5) um and each bump a 16 um pad on
 the M9 straps below it. The chip's own grid drop up to these points comes on top and must stay
 within what is left of the chip's budget.

@@ -566,6 +566,124 @@ which therefore loads through its own gate on its read enable. The idle run give
 ratio.
 
 
+Macro clock gates
+=================
+
+The 40 macros take most of the block's power, and their clock pins are where it goes. The kit's
+macro views charge 1.345 pJ on every clock edge whatever ``ce_in``, ``ren_in`` or ``wen_in``
+say, so a macro that is clocked but not selected costs as much as one that is accessed. On the
+sign-off's workload, release 1.4.1 drew 237.7 mW at TT, 217.6 mW of it in the macros (run
+record 27). Mirror and capture were already behind their root gates for 88% of the workload,
+but the 16 buffer read clocks and 16 write clocks ran in every cycle and took 112 mW between
+them. From release 1.5 on, each group of macros that is accessed together has its own clock
+gate, 14 in all, each an ``flm_clock_gate`` with ``scan_en`` as its test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 26 18
+
+   * - Gate
+     - Clock
+     - Macros
+     - Enable
+     - Cleared by
+   * - ``u_mirror{d}.g_bank[b].u_bank_gate``
+     - ``core_clk``
+     - the four fakerams of bank b
+     - root gate enable and ``bank_open[b]``
+     - core reset
+   * - ``u_capture{d}.u_memory_gate``
+     - ``core_clk``
+     - the four capture fakerams
+     - root gate enable and ``memory_enable``
+     - core reset
+   * - ``u_buffer{m}.u_read_gate``
+     - ``core_clk``
+     - read clocks of the module's four regfiles
+     - ``rd_en`` of the direction's deskew
+     - core reset
+   * - ``u_buffer{m}.u_write_gate``
+     - ``rx_clk{m}`` after its mux
+     - write clocks of the module's four regfiles
+     - ``wr_en`` of the front end
+     - the front end's reset
+
+The macros' own enables are unchanged and still decide every access. A gate only has to be
+open in every cycle in which its group may be accessed. For capture and the buffers the enable
+is the macros' own registered enable (``memory_enable``, ``rd_en``) or, for the write port,
+``valid_q`` qualified by the front end's start, so those gates are exact. Capture reads from
+the register port issue through ``memory_enable`` like writes and get their edge.
+
+A mirror bank is harder. Whether a beat is written or compared is settled only between cycles
+6 and 7, by the registered CRC status and the slot lookup, so an exact enable would become a
+second endpoint of the one-cycle pointer loop, timed at the gate's early clock pin. The bank's
+gate therefore opens on every beat of a numbered flit in that bank at the mirror stage, from
+``bank_open``, a register loaded a cycle ahead from the delay line (``stage_valid[5]``), the
+format's ``pre_status_valid`` and ``pre_numbered``, and bit 6 of the flit's number. Only flits
+with a CRC error or outside the window get an edge that is not used. An assertion in the
+mirror checks that every bank access finds its gate open. A planted fault that opens one
+bank's gate a cycle late fails that assertion, and when the assertion still read the enable
+register rather than the gate's enable, the bench's compare events failed on it as well.
+
+Every enable comes from registers that the gate's own domain resets, so every new gate is
+closed from the first reset edge on, whatever state the registers powered up in. At idle no
+macro clock pin toggles, which the ``idle_clocks`` check counts on the final netlist.
+
+Mirror and capture gates take ``core_clk`` beside the unit's root gate rather than behind it,
+with the root gate's enable ANDed into their own. The edges that reach the macros are the same
+as behind the root gate, but the clock stage can hang the gate at any depth of the core tree.
+Each gate is taken off its tree before the trees are built and hung back on afterwards. It
+stands among its macros with a BUFx12f for each macro beside it, and a chain of buffers of its
+own brings the clock from the tree, because the tree's upper levels lie near the die's middle
+and the macro columns at its edges. The gate hangs where its macros' edge is estimated nearest
+the latest register of their clock, and each group is then padded, one buffer at a time, to
+15 ps ahead of that register on M5 wires. In release 1.5 the core macros see their edge within
+the registers' own span, and the core skew is 40.2 ps in both modes, every sink counted (run
+record 28). The lead is smaller than the 35 ps that the ungated macros of earlier releases had,
+so the macro inputs take more hold cells (4,162 against 3,612).
+
+The expected figures below rest on the kit's typical-only macro views and are estimates. A
+compiled SRAM charges far less for a deselected edge than these views do, so on silicon the
+saving would be smaller. Run record 27 gives the enable shares they come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro power on the sign-off's workload (TT)
+     - Release 1.4.1
+     - With the gates (estimate)
+     - At idle with the gates (estimate)
+   * - clock edges, mirror and capture
+     - 12.4 mW
+     - 1.9 to 3.2 mW
+     - 0
+   * - clock edges, buffer read ports
+     - 68.9 mW
+     - 3.7 mW
+     - 0
+   * - clock edges, buffer write ports
+     - 43.0 mW
+     - 3.7 mW
+     - 0
+   * - leakage and data pins
+     - 5.3 mW
+     - 5.3 mW
+     - 5.2 mW
+   * - ``power.macro_mw`` of the limits
+     - 88.0 mW
+     - 88.0 mW
+     - 88.0 mW
+   * - all 40 macros
+     - 217.6 mW
+     - 102.6 to 103.9 mW
+     - 93.2 mW
+
+With the standard cells at the workload's 20.1 mW, the block comes to about 124 mW, well under
+the grade's limit of 178 mW. No standard-cell saving is needed for it. The idle share is judged
+on the standard cells alone and does not change.
+
+
 Floorplan
 =========
 
@@ -1071,7 +1189,8 @@ target for the difference between the repair's extraction and the sign-off's. Th
 global routes aims at 35 ps but takes itself back where it costs hold, which at 625 ps was the
 whole pass (run record 24). The release layout reads +23.7 ps of setup at SS and +12.4 ps of
 hold at FF. Release 1.4.1 signs it off, with the bench's throughput run offering flits at the
-grade's rate (run record 26).
+grade's rate (run record 26). Release 1.5 adds the macro clock gates and reads +24.0 ps of setup
+at SS and +14.2 ps of hold at FF (run record 28).
 
 
 RTL freeze

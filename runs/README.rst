@@ -299,3 +299,14 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - n/a
      - 53,088
      - `Power breakdown of release 1.4.1 <27_power_breakdown.rst>`_
+   * - 28
+     - 70f4522 (Release 1.5), a fresh clone's build at 6 threads; trials A to I in the
+       project's own build folders before it
+     - GDS, views, full sign-off with ``--record``, then ``--release``
+     - +24.0
+     - 0
+     - +14.2 (FF)
+     - not read
+     - 0 router, 0 drc
+     - 53,014
+     - `Release 1.5 <28_release.rst>`_
