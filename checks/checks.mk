@@ -95,13 +95,15 @@ POWER_SOURCES := macros/fakeram_256x128.v macros/fakeregfile_64x64.v $(BUILD)/6_
 $(CHECK_DIR)/power_bench.sig: $(CHECK_DIR)/cells.v.sig $(filter-out $(BUILD)/6_final.v,$(POWER_SOURCES)) FORCE
 	$(call sign)
 
+# The workload bench of a netlist, built in folder $(1) from sources $(2)
+netlist_bench = $(VERILATOR) --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique --timescale 1ns/1ps -j $(THREADS) --build-jobs $(THREADS) -O1 \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module idle_power_tb \
+	-Mdir $(1)/obj $(CHECK_DIR)/cells.v $(2) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
 $(POWER_BENCH): $(CHECK_DIR)/power_bench.sig | $(CHECK_DIR)/cells.v
 	mkdir -p $(CHECK_DIR)/power
-	$(VERILATOR) --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-		--x-initial unique --x-assign unique --timescale 1ns/1ps -j $(THREADS) --build-jobs $(THREADS) -O1 \
-		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module idle_power_tb \
-		-Mdir $(CHECK_DIR)/power/obj $(CHECK_DIR)/cells.v $(POWER_SOURCES) > $(CHECK_DIR)/power/build.log 2>&1 \
-		|| { tail -20 $(CHECK_DIR)/power/build.log; exit 1; }
+	$(call netlist_bench,$(CHECK_DIR)/power,$(POWER_SOURCES))
 	touch $@
 
 check_idle_power: $(POWER_BENCH) $(CHECK_DIR)/6_final.spef
@@ -127,11 +129,7 @@ $(IDLE_CLOCKS_DIR)/netlist.v: $(IDLE_CLOCKS_DIR)/netlist.v.sig
 	@! cmp -s $(BUILD)/6_final.v $@ || { echo "FAIL idle clocks: $(CASE) leaves the netlist unchanged"; rm -f $@; exit 1; }
 
 $(IDLE_CLOCKS_BENCH): $(IDLE_CLOCKS_DIR)/netlist.v $(filter-out $(BUILD)/6_final.v,$(POWER_SOURCES)) | $(CHECK_DIR)/cells.v
-	$(VERILATOR) --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-		--x-initial unique --x-assign unique --timescale 1ns/1ps -j $(THREADS) --build-jobs $(THREADS) -O1 \
-		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module idle_power_tb \
-		-Mdir $(IDLE_CLOCKS_DIR)/obj $(CHECK_DIR)/cells.v $(subst $(BUILD)/6_final.v,$<,$(POWER_SOURCES)) \
-		> $(IDLE_CLOCKS_DIR)/build.log 2>&1 || { tail -20 $(IDLE_CLOCKS_DIR)/build.log; exit 1; }
+	$(call netlist_bench,$(IDLE_CLOCKS_DIR),$(subst $(BUILD)/6_final.v,$<,$(POWER_SOURCES)))
 	touch $@
 
 check_idle_clocks: $(if $(CASE),$(IDLE_CLOCKS_BENCH),$(CHECK_DIR)/power/workload.log)
