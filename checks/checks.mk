@@ -16,8 +16,8 @@
 #   outline       tests/cases/checks_outline_setup.tcl (a square outline at 70%)
 # Run one with CASE=FILE, for example make check_scan_shift CASE=tests/cases/checks_scan_chains.txt.
 
-CHECK_DIR := $(BUILD)/checks
-CHECK_ENV = BUILD=$(BUILD) CHECK_DIR=$(CHECK_DIR) VERILATOR=$(VERILATOR) TIMER=$(PNR)
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_ENV = BUILD=$(BUILD_DIR) CHECK_DIR=$(CHECK_DIR) VERILATOR=$(VERILATOR) TIMER=$(PNR)
 CHECKS := outline gray_buses clock_trees slvt_share idle_power idle_clocks scan_shift four_state
 CLOCK_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
 KIT_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_$(vt)_TT_nldm_2*.lib*))
@@ -43,12 +43,12 @@ $(CHECK_DIR):
 # newer than its database. The checks stop there, or they would sign the
 # old layout with the new signature and keep it after the stage has run.
 # The test runs under make -n too, as the signature does.
-layout_current = +@[ ! $(BUILD)/6_final.sig -nt $(BUILD)/6_final.odb ] \
-	|| { echo "FAIL $(BUILD)/6_final.odb is older than its signature: run make gds"; exit 1; }
+layout_current = +@[ ! $(BUILD_DIR)/6_final.sig -nt $(BUILD_DIR)/6_final.odb ] \
+	|| { echo "FAIL $(BUILD_DIR)/6_final.odb is older than its signature: run make gds"; exit 1; }
 
-$(CHECK_DIR)/6_final.spef.sig: flow/flm/setup.tcl flow/scripts/kit.tcl checks/load_layout.tcl checks/extract.tcl FORCE
+$(CHECK_DIR)/6_final.spef.sig: $(FLOW_SETTINGS) flow/scripts/kit.tcl checks/load_layout.tcl checks/extract.tcl FORCE
 	$(layout_current)
-	$(call sign,,$(BUILD)/6_final.sig)
+	$(call sign,,$(BUILD_DIR)/6_final.sig)
 
 $(CHECK_DIR)/6_final.spef: $(CHECK_DIR)/6_final.spef.sig | $(CHECK_DIR)
 	$(CHECK_ENV) $(PNR) -threads $(THREADS) -exit checks/extract.tcl > $(CHECK_DIR)/extract.log 2>&1 \
@@ -56,10 +56,10 @@ $(CHECK_DIR)/6_final.spef: $(CHECK_DIR)/6_final.spef.sig | $(CHECK_DIR)
 
 $(CHECK_DIR)/cells.v.sig: checks/cell_models.py FORCE
 	$(layout_current)
-	$(call sign,,$(BUILD)/6_final.sig)
+	$(call sign,,$(BUILD_DIR)/6_final.sig)
 
 $(CHECK_DIR)/cells.v: $(CHECK_DIR)/cells.v.sig | $(CHECK_DIR)
-	python3 checks/cell_models.py $(BUILD)/6_final.v $@ $(KIT_LIBS) || { rm -f $@; exit 1; }
+	python3 checks/cell_models.py $(BUILD_DIR)/6_final.v $@ $(KIT_LIBS) || { rm -f $@; exit 1; }
 
 check_gray_buses: $(CHECK_DIR)/6_final.spef
 	@status=0; $(CHECK_ENV) $(if $(CASE),CHECK_CASE=$(CASE)) $(PNR) -threads $(THREADS) -exit checks/gray_buses.tcl \
@@ -77,7 +77,7 @@ check_clock_trees: $(CHECK_DIR)/6_final.spef
 	done; exit $$failed
 
 check_slvt_share:
-	@python3 checks/slvt_share.py $(or $(CASE),$(BUILD)/6_final.v)
+	@python3 checks/slvt_share.py $(or $(CASE),$(BUILD_DIR)/6_final.v)
 
 # Workload bench on the final netlist. BENCH_SOURCE names a patched copy of
 # the bench, for a layout after an ECO.
@@ -86,13 +86,13 @@ check_slvt_share:
 # or most of the synthesized nets would carry no activity.
 POWER_BENCH := $(CHECK_DIR)/power/obj/Vidle_power_tb
 BENCH_SOURCE ?= .
-POWER_SOURCES := macros/fakeram_256x128.v macros/fakeregfile_64x64.v $(BUILD)/6_final.v \
+POWER_SOURCES := macros/fakeram_256x128.v macros/fakeregfile_64x64.v $(BUILD_DIR)/6_final.v \
   $(BENCH_SOURCE)/model/flm_model.sv $(BENCH_SOURCE)/tb/flm_bench.sv $(BENCH_SOURCE)/tb/flm_tb.sv checks/idle_power_tb.sv
 
 # The netlist comes in with the cell models' signature. The simulator keeps
 # a bench whose sources it finds unchanged, so the bench is touched to stand
 # newer than its signature.
-$(CHECK_DIR)/power_bench.sig: $(CHECK_DIR)/cells.v.sig $(filter-out $(BUILD)/6_final.v,$(POWER_SOURCES)) FORCE
+$(CHECK_DIR)/power_bench.sig: $(CHECK_DIR)/cells.v.sig $(filter-out $(BUILD_DIR)/6_final.v,$(POWER_SOURCES)) FORCE
 	$(call sign)
 
 # The workload bench of a netlist, built in folder $(1) from sources $(2)
@@ -121,34 +121,34 @@ $(CHECK_DIR)/power/workload.log: $(POWER_BENCH) $(CHECK_DIR)/6_final.spef
 IDLE_CLOCKS_DIR := $(CHECK_DIR)/idle_clocks
 IDLE_CLOCKS_BENCH := $(IDLE_CLOCKS_DIR)/obj/Vidle_power_tb
 
-$(IDLE_CLOCKS_DIR)/netlist.v.sig: $(CASE) $(BUILD)/6_final.v FORCE
+$(IDLE_CLOCKS_DIR)/netlist.v.sig: $(CASE) $(BUILD_DIR)/6_final.v FORCE
 	$(call sign)
 
 $(IDLE_CLOCKS_DIR)/netlist.v: $(IDLE_CLOCKS_DIR)/netlist.v.sig
-	sed -f $(CASE) $(BUILD)/6_final.v > $@ || { rm -f $@; exit 1; }
-	@! cmp -s $(BUILD)/6_final.v $@ || { echo "FAIL idle clocks: $(CASE) leaves the netlist unchanged"; rm -f $@; exit 1; }
+	sed -f $(CASE) $(BUILD_DIR)/6_final.v > $@ || { rm -f $@; exit 1; }
+	@! cmp -s $(BUILD_DIR)/6_final.v $@ || { echo "FAIL idle clocks: $(CASE) leaves the netlist unchanged"; rm -f $@; exit 1; }
 
-$(IDLE_CLOCKS_BENCH): $(IDLE_CLOCKS_DIR)/netlist.v $(filter-out $(BUILD)/6_final.v,$(POWER_SOURCES)) | $(CHECK_DIR)/cells.v
-	$(call netlist_bench,$(IDLE_CLOCKS_DIR),$(subst $(BUILD)/6_final.v,$<,$(POWER_SOURCES)))
+$(IDLE_CLOCKS_BENCH): $(IDLE_CLOCKS_DIR)/netlist.v $(filter-out $(BUILD_DIR)/6_final.v,$(POWER_SOURCES)) | $(CHECK_DIR)/cells.v
+	$(call netlist_bench,$(IDLE_CLOCKS_DIR),$(subst $(BUILD_DIR)/6_final.v,$<,$(POWER_SOURCES)))
 	touch $@
 
 check_idle_clocks: $(if $(CASE),$(IDLE_CLOCKS_BENCH),$(CHECK_DIR)/power/workload.log)
-	@checks/idle_clocks.sh $(if $(CASE),$(IDLE_CLOCKS_DIR)/netlist.v $(IDLE_CLOCKS_DIR) $(IDLE_CLOCKS_BENCH),$(BUILD)/6_final.v $(CHECK_DIR)/power)
+	@checks/idle_clocks.sh $(if $(CASE),$(IDLE_CLOCKS_DIR)/netlist.v $(IDLE_CLOCKS_DIR) $(IDLE_CLOCKS_BENCH),$(BUILD_DIR)/6_final.v $(CHECK_DIR)/power)
 
 # A scan shift case is either a chains file or a sed script (.sed) that
 # edits a copy of the netlist.
 check_scan_shift: $(CHECK_DIR)/cells.v
-	@tools/scan_shift.sh $(BUILD)/6_final.v $(CHECK_DIR)/cells.v \
-		$(or $(filter-out %.sed,$(CASE)),$(BUILD)/reports/scan_chains.txt) $(CHECK_DIR)/scan_shift \
+	@tools/scan_shift.sh $(BUILD_DIR)/6_final.v $(CHECK_DIR)/cells.v \
+		$(or $(filter-out %.sed,$(CASE)),$(BUILD_DIR)/reports/scan_chains.txt) $(CHECK_DIR)/scan_shift \
 		$(filter %.sed,$(CASE))
 
 check_four_state: $(CHECK_DIR)/cells.v
-	@tools/four_state.sh $(or $(CASE),$(BUILD)/6_final.v) $(CHECK_DIR)/cells.v $(CHECK_DIR)/four_state
+	@tools/four_state.sh $(or $(CASE),$(BUILD_DIR)/6_final.v) $(CHECK_DIR)/cells.v $(CHECK_DIR)/four_state
 
 # The floorplan check judges utilization where no cell is placed yet, so it
 # reads the floorplan database that the final layout grew from.
 check_outline: | $(CHECK_DIR)
-	@CHECK_DEF=$(BUILD)/2_floorplan.def $(if $(CASE),CHECK_SETUP=$(CASE)) $(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_floorplan.tcl \
+	@CHECK_DEF=$(BUILD_DIR)/2_floorplan.def $(if $(CASE),CHECK_SETUP=$(CASE)) $(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_floorplan.tcl \
 		> $(CHECK_DIR)/outline.log 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL) +(die|utilization)|^floorplan check" $(CHECK_DIR)/outline.log; \
 		[ $$status -eq 0 ] && grep -q "^floorplan check: 0 failed" $(CHECK_DIR)/outline.log

@@ -1,7 +1,7 @@
 # Port slacks of a hand-off constraint file against those of the project's
 # constraints, on the final netlist at one corner
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)

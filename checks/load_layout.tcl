@@ -1,6 +1,6 @@
 # Final layout with extracted parasitics, read by the timing and power checks
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 set build $::env(BUILD)
 set work $::env(CHECK_DIR)
 set_thread_count 4

@@ -6,7 +6,7 @@
 # and the timer derates its delay arcs as those of any cell. The internal
 # exceptions are dropped for the model, which has no internal pins.
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)

@@ -1,8 +1,9 @@
 # Floorplan and settings check of flm on a floorplan or placed DEF
 #   CHECK_DEF=build/flm/3_place.def openroad -exit flow/check_floorplan.tcl
-# CHECK_SETUP names another settings file in place of flow/flm/setup.tcl.
+# The settings are the configuration's (FLOW_SETUP), or CHECK_SETUP names
+# another settings file in their place.
 
-set setup_file flow/flm/setup.tcl
+set setup_file $::env(FLOW_SETUP)
 if {[info exists ::env(CHECK_SETUP)]} {
   set setup_file $::env(CHECK_SETUP)
 }

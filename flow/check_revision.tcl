@@ -3,7 +3,7 @@
 #   CHECK_DEF=build/flm/6_final.def openroad -exit -no_init flow/check_revision.tcl
 # CHECK_CASE names a script that edits the layout before the check.
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 source flow/check_layout.tcl
 
 # Expected value, from the parameter that the ID register gives the revision

@@ -3,14 +3,14 @@
 # OPENROAD and THREADS.
 
 BLOCK ?= flm
-BUILD_DIR ?= $(BUILD)
-FLOW_SETUP := flow/flm/setup.tcl flow/scripts/kit.tcl flow/scripts/load.tcl
+FLOW_SETTINGS := $(sort flow/flm/setup.tcl $(FLOW_SETUP))
+FLOW_SETUP_FILES := $(FLOW_SETTINGS) flow/scripts/kit.tcl flow/scripts/load.tcl
 FLOW_SDC := constraints/flm_func.sdc constraints/flm_common.sdc $(SDC_HELPER)
 MODE_SDC := $(FLOW_SDC) constraints/flm_shift.sdc
-FLOW_ENV = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
+FLOW_ENV = BUILD_DIR=$(BUILD_DIR) SYNTH_DIR=$(BUILD) THREADS=$(THREADS)
 KLAYOUT ?= klayout
 
-.PHONY: floorplan place scan cts route route_repair final gds layout_picture final_picture check_floorplan feed_points
+.PHONY: floorplan place scan cts route route_repair final gds layout_picture final_picture check_floorplan feed_points pin_table
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
@@ -27,39 +27,50 @@ final_picture: $(BUILD_DIR)/6_final.png
 # Each lists what its stage reads. The kit comes in with the synthesis
 # signature, and the scan reports that the clock and final stages read
 # come with the scan database, from the same run.
-$(BUILD_DIR)/2_floorplan.sig: $(BUILD)/synth.sig $(FLOW_SETUP) $(FLOW_SDC) flow/flm/floorplan.tcl flow/flm/pins.txt \
-		flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl FORCE
+ifneq ($(BUILD_DIR),$(BUILD))
+$(BUILD_DIR):
+	mkdir -p $@
+endif
+
+$(BUILD_DIR)/2_floorplan.sig: $(BUILD)/synth.sig $(FLOW_SETUP_FILES) $(FLOW_SDC) flow/flm/floorplan.tcl $(PIN_TABLE) \
+		flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl FORCE | $(BUILD_DIR)
 	$(call sign,THREADS=$(THREADS))
 
-$(BUILD_DIR)/3_place.sig: $(BUILD_DIR)/2_floorplan.sig $(FLOW_SETUP) $(FLOW_SDC) flow/scripts/place.tcl FORCE
+$(BUILD_DIR)/3_place.sig: $(BUILD_DIR)/2_floorplan.sig $(FLOW_SETUP_FILES) $(FLOW_SDC) flow/scripts/place.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
-$(BUILD_DIR)/3_scan.sig: $(BUILD_DIR)/3_place.sig $(FLOW_SETUP) $(FLOW_SDC) flow/scripts/scan_stitch.tcl FORCE
+$(BUILD_DIR)/3_scan.sig: $(BUILD_DIR)/3_place.sig $(FLOW_SETUP_FILES) $(FLOW_SDC) flow/scripts/scan_stitch.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
-$(BUILD_DIR)/4_cts.sig: $(BUILD_DIR)/3_scan.sig $(FLOW_SETUP) $(MODE_SDC) flow/flm/clock.tcl \
+$(BUILD_DIR)/4_cts.sig: $(BUILD_DIR)/3_scan.sig $(FLOW_SETUP_FILES) $(MODE_SDC) flow/flm/clock.tcl \
 		flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl flow/scripts/report.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
-$(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/4_cts.sig $(FLOW_SETUP) $(MODE_SDC) flow/scripts/route.tcl \
+$(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/4_cts.sig $(FLOW_SETUP_FILES) $(MODE_SDC) flow/scripts/route.tcl \
 		flow/scripts/report.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
-$(BUILD_DIR)/5_repair.sig: $(BUILD_DIR)/5_route.sig $(FLOW_SETUP) $(MODE_SDC) flow/scripts/route_repair.tcl \
+$(BUILD_DIR)/5_repair.sig: $(BUILD_DIR)/5_route.sig $(FLOW_SETUP_FILES) $(MODE_SDC) flow/scripts/route_repair.tcl \
 		$(ROUTE_REPAIR_HOOK) flow/scripts/report.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
-$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_repair.sig $(FLOW_SETUP) $(MODE_SDC) flow/scripts/finish.tcl \
+$(BUILD_DIR)/6_final.sig: $(BUILD_DIR)/5_repair.sig $(FLOW_SETUP_FILES) $(MODE_SDC) flow/scripts/finish.tcl \
 		flow/scripts/report.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
 $(BUILD_DIR)/6_final_gds.sig: $(BUILD_DIR)/6_final.sig flow/scripts/merge_gds.py FORCE
 	$(call sign)
 
+# Pin table of the compact derivative
+# Its pins keep the grade's edges and their order along each edge, at places
+# that follow its own outline and module slices.
+pin_table:
+	python3 flow/pin_table.py flow/flm/pins.txt flow/flm_compact/setup.tcl flow/flm_compact/pins.txt
+
 # Stages
 # A stage that fails removes its database, which may already be written,
 # so that the next call runs it again.
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sig $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sig $(BUILD)/synth.v
 	$(FLOW_ENV) $(PNR) -threads $(THREADS) -exit flow/scripts/floorplan.tcl > $(BUILD_DIR)/2_floorplan.log 2>&1 \
 		|| { tail -40 $(BUILD_DIR)/2_floorplan.log; rm -f $@; exit 1; }
 
@@ -131,6 +142,12 @@ closure_report:
 	  cat $$report; \
 	  grep -q "^PASS closure report" $$report || failed=1; \
 	done; exit $$failed
+
+# Cell density of the floorplan's regions in one stage's layout
+STAGE ?= 3_place
+.PHONY: region_density
+region_density:
+	@$(FLOW_ENV) STAGE=$(STAGE) $(PNR) -threads 1 -exit flow/scripts/region_density.tcl 2>&1 | sed -n '/^region/,$$p'
 
 # Setup budget of a final layout at the constraints' period, from the
 # sign-off's SS parasitics: BUDGET_DIR=build folder of the layout,

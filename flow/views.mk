@@ -21,7 +21,7 @@ views: $(VIEWS_DIR)/flm.gds $(VIEW_MODELS) $(VIEW_SDCS)
 # that its date counts for nothing. The thread count is left out, because a
 # session at 4 threads wrote the same files as one at 6.
 define view_rules
-$(VIEWS_DIR)/flm_$(1)_$(2).lib.sig: flow/flm/setup.tcl flow/scripts/kit.tcl flow/scripts/views.tcl $(VIEWS_HOOK) \
+$(VIEWS_DIR)/flm_$(1)_$(2).lib.sig: $(FLOW_SETTINGS) flow/scripts/kit.tcl flow/scripts/views.tcl $(VIEWS_HOOK) \
 		$(MODE_SDC) FORCE | $(BUILD_DIR)/6_final.odb
 	$$(call sign,VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_HOOK=$(VIEWS_HOOK),$(BUILD_DIR)/6_final.sig)
 
@@ -31,7 +31,7 @@ $(VIEWS_DIR)/flm_$(1)_$(2).lib: $(VIEWS_DIR)/flm_$(1)_$(2).lib.sig
 		> $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1)_$(2).log; exit 1; }
 
 # Plain constraints, timed in the sign-off timer on the corner's parasitics
-$(VIEWS_DIR)/flm_$(1)_$(2).sdc.sig: $(VIEWS_DIR)/flm_func_$(2).lib.sig flow/flm/setup.tcl flow/scripts/kit.tcl \
+$(VIEWS_DIR)/flm_$(1)_$(2).sdc.sig: $(VIEWS_DIR)/flm_func_$(2).lib.sig $(FLOW_SETTINGS) flow/scripts/kit.tcl \
 		flow/scripts/handoff_sdc.tcl $(MODE_SDC) FORCE
 	$$(call sign,VIEW_MODE=$(1) VIEW_CORNER=$(2))
 
@@ -96,13 +96,13 @@ check_models:
 check_abstract:
 	@mkdir -p $(VIEW_CHECK_DIR); \
 	$(if $(CASE),python3 $(CASE) $(VIEWS_DIR)/flm.lef $(VIEW_CHECK_DIR)/bad.lef || exit 1;) \
-	python3 checks/abstract_check.py $(if $(CASE),$(VIEW_CHECK_DIR)/bad.lef,$(VIEWS_DIR)/flm.lef) $(BUILD_DIR)/6_final.def
+	python3 checks/abstract_check.py $(if $(CASE),$(VIEW_CHECK_DIR)/bad.lef,$(VIEWS_DIR)/flm.lef) $(BUILD_DIR)/6_final.def $(PIN_TABLE)
 
 # Released views
 # The abstract, the six models and the six plain constraint files are
-# committed in views/, and the sign-off's rebuilt check compares them with
+# committed in views/CONFIG, and the sign-off's rebuilt check compares them with
 # the ones just built.
-RELEASE_VIEWS_DIR ?= views
+RELEASE_VIEWS_DIR ?= views/$(CONFIG)
 release_views:
 	@for file in flm.lef $(notdir $(VIEW_MODELS) $(VIEW_SDCS)); do \
 	  test -s $(VIEWS_DIR)/$$file || { echo "FAIL no $(VIEWS_DIR)/$$file: run make views"; exit 1; }; \

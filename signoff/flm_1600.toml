@@ -47,17 +47,17 @@ fails = "bench"
 says = "mirror bank 0 accessed with its clock gate shut"
 
 # Views of the released layout: make views builds them from the final layout,
-# and make release_views copies them into views/.
+# and make release_views copies them into views/flm_1600.
 [[rebuilt]]
-committed = "views/flm.lef"
+committed = "views/flm_1600/flm.lef"
 built = "$build/views/flm.lef"
 
 [[rebuilt]]
-committed = "views/flm_*.lib"
+committed = "views/flm_1600/flm_*.lib"
 built = "$build/views/flm_*.lib"
 
 [[rebuilt]]
-committed = "views/flm_*.sdc"
+committed = "views/flm_1600/flm_*.sdc"
 built = "$build/views/flm_*.sdc"
 
 [[mode]]

@@ -13,6 +13,16 @@ set clock_slew_aim 80
 # clock nets all the same (run record 24).
 set_wire_rc -clock -layer M5
 
+# Driver pin of a net, or nothing for a net driven by a port
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Macro clock pins
 # The tree builder gives the SRAMs and regfiles a tree of their own, which
 # clocks them well ahead of the registers they talk to and costs thousands
@@ -45,13 +55,12 @@ puts "clock: [llength $macro_clock_pins] macro clock pins taken off"
 # comes off too and goes back on higher up, with the macros.
 foreach entry $macro_clock_pins {
   lassign $entry iterm net
-  set driver ""
-  foreach pin [$net getITerms] {
-    if {[$pin getIoType] eq "OUTPUT"} {
-      set driver [$pin getInst]
-    }
+  set driver_pin [driver_of_net $net]
+  if {$driver_pin eq ""} {
+    continue
   }
-  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+  set driver [$driver_pin getInst]
+  if {![string match ICG* [[$driver getMaster] getName]]} {
     continue
   }
   set gate_name [$driver getName]
@@ -106,15 +115,6 @@ proc leaf_nets {net inverted} {
     lappend leaves $net
   }
   return $leaves
-}
-
-proc driver_of_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc input_net {inst} {

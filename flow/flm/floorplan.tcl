@@ -16,20 +16,11 @@ proc snap_down {value grid} {
 }
 
 # Outline
-# The outline is fixed at RTL freeze, where 62% starting utilization of the
-# frozen netlist with the scan swap gave this die: a core of 6,757 sites by
-# 838 rows. The floorplan check measures the utilization against it.
-set core_width [expr {6757 * $site_width}]
-set core_height [expr {838 * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-
-set ram_height 84.0
-set stack_height [expr {$south_band_height + 2 * $ram_height + $ram_column_gap}]
-if {$core_height < $stack_height + 2.0} {
-  error "core height $core_height um leaves no room for the macro stack of $stack_height um"
-}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -88,9 +79,13 @@ for {set module 0} {$module < 4} {incr module} {
 # capture pair next to the centre strip, with macro_gap between the backs
 # of neighbouring pairs. Direction 1 mirrors direction 0.
 set ram_width 16.72
+set ram_height 84.0
 set ram_lower_y [snap_down [expr {$core_bottom + $south_band_height}] $macro_y_grid]
 set ram_upper_y [snap_up [expr {$ram_lower_y + $ram_height + $ram_column_gap}] $macro_y_grid]
 set ram_rows [list $ram_lower_y $ram_upper_y]
+if {$ram_upper_y + $ram_height + $macro_halo > $core_top} {
+  error "core top at $core_top um leaves no room for the upper fakerams at $ram_upper_y um"
+}
 for {set direction 0} {$direction < 2} {incr direction} {
   set columns {}
   foreach rams [list [macros_of fakeram_256x128 "u_mirror${direction}*"] [macros_of fakeram_256x128 "u_capture${direction}*"]] {
@@ -129,10 +124,9 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# Every signal pin stands where release 1.2's abstract has it. The table
-# was written from that LEF by flow/pins_from_lef.py, and its power rows
-# are the M9 straps that the grid below lays.
-set pin_file flow/flm/pins.txt
+# Every signal pin stands where the configuration's pin table has it. Its
+# power rows are the M9 straps that the grid below lays.
+set pin_file $pin_table
 set channel [open $pin_file]
 set pin_rows [split [string trim [read $channel]] \n]
 close $channel

@@ -52,6 +52,14 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set utilization 0.62
+# The outline is fixed at RTL freeze, where 62% starting utilization of the
+# frozen netlist with the scan swap gave this die: a core of 6,757 sites by
+# 838 rows. The floorplan check measures the utilization against it. Every
+# signal pin stands where release 1.2's abstract has it, in a table written
+# from that LEF by flow/pins_from_lef.py.
+set core_sites 6757
+set core_rows 838
+set pin_table flow/flm/pins.txt
 set utilization_tolerance 0.02
 set aspect_ratio 1.6
 set core_margin 2.16

@@ -1,6 +1,6 @@
 # D pin checks of synchronizers and scan flops under the scan_en case analysis (ps)
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 source flow/scripts/kit.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(REPORT_CORNER)

@@ -1,6 +1,6 @@
 # Worst paths and hold cells of the final layout, at one corner (ps)
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 source flow/scripts/kit.tcl
 source flow/scripts/report.tcl
 set build_dir $::env(BUILD_DIR)

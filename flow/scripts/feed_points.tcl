@@ -1,5 +1,5 @@
 # Feed points of the drop analysis, printed as the [power] table of
-# signoff/flm_1600.toml. Each rail's bumps stand on a square grid, VSS half a
+# each configuration. Each rail's bumps stand on a square grid, VSS half a
 # pitch off VDD in both directions, and each bump pad is given as three
 # points along every M9 strap of its net that lies under the pad.
 # make feed_points prints it from the floorplan database.

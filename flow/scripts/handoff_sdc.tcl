@@ -1,7 +1,7 @@
 # Hand-off constraints of one mode at one corner, with every port budget
 # written out as a plain delay against its clock
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 set build_dir $::env(BUILD_DIR)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)

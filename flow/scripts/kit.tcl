@@ -1,5 +1,5 @@
 # Kit views: the technology, cell and macro LEFs, and the Liberty of each
-# corner named, read after flow/flm/setup.tcl
+# corner named, read after the settings
 
 proc read_kit {corner_names} {
   global tech_lef cell_lefs macro_lefs corner_libs

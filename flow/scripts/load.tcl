@@ -1,16 +1,17 @@
 # Read the kit and one stage's design, then the functional constraints
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
 source flow/scripts/kit.tcl
 read_kit $corners
 
+# Both configurations start from the one synthesized netlist in SYNTH_DIR.
 proc load_design {stage} {
   global build_dir block
   if {$stage eq "synth"} {
-    read_verilog $build_dir/synth.v
+    read_verilog $::env(SYNTH_DIR)/synth.v
     link_design $block
   } else {
     read_db $build_dir/$stage.odb

@@ -1,6 +1,6 @@
 # Picture of a stage's layout, read from its DEF
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

@@ -7,7 +7,7 @@
 # cells. Environment: BUILD_DIR (the layout's build folder), SPEF, THREADS,
 # REPORT_FILE, and MARGIN (ps, default 10).
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 source flow/scripts/kit.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)

@@ -2,7 +2,7 @@
 # in the functional mode also the parasitics, and at the slow corner the
 # abstract and the netlist
 
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 set build_dir $::env(BUILD_DIR)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)

@@ -1,3 +1,3 @@
 # Floorplan settings with one fault: signals allowed up to M8
-source flow/flm/setup.tcl
+source $::env(FLOW_SETUP)
 set signal_layers M2-M8
