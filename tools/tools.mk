@@ -30,7 +30,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sig
 equiv: $(BUILD)/synth.v
 	tools/equiv.sh $(BUILD)/synth.v $(BUILD)/synth_stages $(BUILD)/equiv $(THREADS) $(RTL_FILES)
 
-# Equivalence of the final layout's netlist (scan held off) against the RTL
+# Equivalence of a configuration's final netlist (scan held off) against the RTL
 .PHONY: equiv_final
-equiv_final: $(BUILD)/6_final.odb
-	tools/equiv.sh $(BUILD)/6_final.v $(BUILD)/synth_stages $(BUILD)/equiv_final $(THREADS) $(RTL_FILES)
+equiv_final: $(BUILD_DIR)/6_final.odb
+	tools/equiv.sh $(BUILD_DIR)/6_final.v $(BUILD)/synth_stages $(BUILD_DIR)/equiv_final $(THREADS) $(RTL_FILES)
