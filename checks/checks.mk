@@ -150,5 +150,5 @@ check_four_state: $(CHECK_DIR)/cells.v
 check_outline: | $(CHECK_DIR)
 	@CHECK_DEF=$(BUILD_DIR)/2_floorplan.def $(if $(CASE),CHECK_SETUP=$(CASE)) $(OPENROAD) -threads $(THREADS) -exit -no_init flow/check_floorplan.tcl \
 		> $(CHECK_DIR)/outline.log 2>&1; status=$$?; \
-		grep -E "^(PASS|FAIL) +(die|utilization)|^floorplan check" $(CHECK_DIR)/outline.log; \
+		grep -E "^(PASS|FAIL) +(die|core|utilization)|^floorplan check" $(CHECK_DIR)/outline.log; \
 		[ $$status -eq 0 ] && grep -q "^floorplan check: 0 failed" $(CHECK_DIR)/outline.log

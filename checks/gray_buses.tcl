@@ -7,8 +7,8 @@ if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }
 
-# The specification allows 120 ps of spread, and the 1.6 GHz grade's
-# target is 40 ps.
+# The specification allows 120 ps of spread, and the check holds the
+# project's own, tighter aim of 40 ps.
 set max_delay 550
 set max_spread 40
 set bits {0 1 2 3 4 5 6}

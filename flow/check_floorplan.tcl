@@ -35,6 +35,11 @@ set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
   [format "die %.2f x %.2f um, aspect ratio %.3f (%.2f within 1%%)" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $ratio $aspect_ratio]
 
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+result [expr {abs($core_width - $core_sites * $site_width) < 0.01 && abs($core_height - $core_rows * $row_height) < 0.01}] \
+  [format "core %.2f x %.2f um, %d sites by %d rows wanted" $core_width $core_height $core_sites $core_rows]
+
 # Utilization
 # It is judged where the standard cells are not placed yet, which is the
 # floorplan database. Taps came after the outline was sized and are left out.

@@ -50,7 +50,7 @@ $(BUILD_DIR)/5_route.sig: $(BUILD_DIR)/4_cts.sig $(FLOW_SETUP_FILES) $(MODE_SDC)
 		flow/scripts/report.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 
-$(BUILD_DIR)/5_repair.sig: $(BUILD_DIR)/5_route.sig $(FLOW_SETUP_FILES) $(MODE_SDC) flow/scripts/route_repair.tcl \
+$(BUILD_DIR)/5_repair.sig: $(BUILD_DIR)/5_route.sig $(FLOW_SETUP_FILES) $(MODE_SDC) flow/scripts/route_repair.tcl flow/scripts/routed_eco.tcl \
 		$(ROUTE_REPAIR_HOOK) flow/scripts/report.tcl FORCE
 	$(call sign,THREADS=$(THREADS))
 

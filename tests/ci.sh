@@ -161,12 +161,12 @@ signoff_run() {
 # Make re-signs every stage on its way to a goal, and flow/signature.sh
 # writes one fixed temporary file a stage, so two such calls at once can
 # clash and rerun the flow. A goal that runs beside the flow therefore takes
-# the stages already built in this run as they are (-o), and only the flow's
-# own steps below use plain make.
+# the stages already built in this run as they are (-o), in both layout
+# folders, and only the flow's own steps below use plain make.
 side_make() {
   local count=$1 target=$2 file stages=()
   shift 2
-  for file in build/flm/synth.v build/flm/*.odb build/flm/*.gds; do
+  for file in build/flm/synth.v build/flm/*.odb build/flm/*.gds build/flm_compact/*.odb build/flm_compact/*.gds; do
     [ -e "$file" ] && stages+=(-o "$file")
   done
   make "${stages[@]}" "$target" THREADS="$count" "$@"
@@ -197,6 +197,26 @@ sys.exit(0 if caught else 1)' $report || return 0
   return 1
 }
 
+# Floorplan check of one configuration's floorplan DEF against the other's
+# settings. It counts as caught only when the core size and utilization
+# lines fail, because the die line holds the aspect ratio alone, which both
+# outlines share, and a placed DEF gives its utilization for information only.
+outline_case() {
+  local output status
+  if [ -n "$dry" ]; then
+    dry_command outline_case "$@"
+    return
+  fi
+  output=$(env "$@" openroad -threads 1 -exit -no_init flow/check_floorplan.tcl 2>&1)
+  status=$?
+  echo "$output"
+  [ $status -ne 0 ] || return 0
+  grep -q "^FAIL  core" <<< "$output" || return 0
+  grep -q "^FAIL  utilization" <<< "$output" || return 0
+  grep -q "^floorplan check: [0-9]* failed" <<< "$output" || return 0
+  return 1
+}
+
 echo "ci: flow at $threads threads, sign-off at $signoff_jobs jobs, other steps at $side_threads threads${dry:+, dry run}"
 
 # Function, proofs and flow from the start
@@ -215,6 +235,18 @@ step placement synthesis make place THREADS="$threads"
 step early_signoff placement signoff_run ci-early --early build/flm/3_place.def
 step macros_grid placement signoff_run ci-layout -D stage=3_place --only macros,grid
 
+# Compact layout beside the grade's
+# Its make takes the synthesis and kit signatures as built, so that it never
+# re-signs them at the same time as the grade's make.
+synthesis_built=(-o build/flm/kit.sig -o build/flm/synth.sig -o build/flm/synth.v)
+step placement_compact synthesis make place CONFIG=flm_compact THREADS="$threads" "${synthesis_built[@]}"
+step early_signoff_compact placement_compact signoff_run --config signoff/flm_compact.toml ci-early-compact \
+  --early build/flm_compact/3_place.def
+step routed_layout_compact placement_compact make gds CONFIG=flm_compact THREADS="$threads" "${synthesis_built[@]}"
+step floorplan_check_compact routed_layout_compact side_make 1 check_floorplan CONFIG=flm_compact
+bad_case compact_outline_bad_case floorplan_check_compact outline_case FLOW_SETUP=flow/flm_compact/setup.tcl \
+  CHECK_SETUP=flow/flm/setup.tcl CHECK_DEF=build/flm_compact/2_floorplan.def
+
 # Routed layout and its GDS, which the views copy
 step routed_layout placement make gds THREADS="$threads"
 step routed_signoff routed_layout signoff_run ci-routed --only routing,slack
@@ -224,10 +256,14 @@ bad_case scan_shift_bad_case target_checks side_make 1 check_scan_shift CASE=tes
 bad_case clock_feed_bad_case target_checks side_make "$side_threads" check_clock_trees \
   CASE=tests/cases/checks_clock_feed.tcl
 step floorplan_check routed_layout side_make 1 check_floorplan
-bad_case floorplan_check_bad_case floorplan_check env CHECK_SETUP=tests/cases/floorplan_top_layer_m8.tcl \
-  CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
-bad_case floorplan_spare_bad_case floorplan_check env CHECK_CASE=tests/cases/floorplan_spare_group_removed.tcl \
-  CHECK_DEF=build/flm/3_place.def openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
+bad_case floorplan_check_bad_case floorplan_check env FLOW_SETUP=flow/flm/setup.tcl \
+  CHECK_SETUP=tests/cases/floorplan_top_layer_m8.tcl CHECK_DEF=build/flm/3_place.def \
+  openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
+bad_case floorplan_spare_bad_case floorplan_check env FLOW_SETUP=flow/flm/setup.tcl \
+  CHECK_CASE=tests/cases/floorplan_spare_group_removed.tcl CHECK_DEF=build/flm/3_place.def \
+  openroad -threads 1 -exit -no_init flow/check_floorplan.tcl
+bad_case floorplan_outline_bad_case floorplan_check outline_case FLOW_SETUP=flow/flm/setup.tcl \
+  CHECK_SETUP=flow/flm_compact/setup.tcl CHECK_DEF=build/flm/2_floorplan.def
 step closure_report routed_layout side_make "$side_threads" closure_report
 bad_case closure_report_bad_case closure_report side_make "$side_threads" closure_report \
   CASE=tests/cases/closure_report_hold_subset.tcl

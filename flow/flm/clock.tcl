@@ -374,8 +374,8 @@ puts "clock: $rehung macro clock pins buffered behind [dict size $macro_gates] g
 # front of its gate. The lead saves hold cells at the macros' inputs, which
 # need 50 ps of hold. Aimed at the latest register itself, the macros came
 # 300 to 323 ps after routing, within the registers' 282 to 324 ps, but the
-# macro inputs took 4,905 hold cells against 3,612 in release 1.4.1.
-set pad_lead 15.0
+# macro inputs took 4,905 hold cells against 3,612 in release 1.4.1. The
+# lead and the pad step are settings of each layout (pad_lead, pad_step).
 set_wire_rc -signal -layer M5
 estimate_parasitics -placement
 set pad_target(core_clk) [expr {[tcl::mathfunc::max {*}[sink_arrivals core_clk $rx_and_cfg 0]] - $pad_lead}]
@@ -387,11 +387,11 @@ proc group_arrival {pins} {
   tcl::mathfunc::max {*}[lmap iterm $pins { pin_arrival [pin_name $iterm] }]
 }
 
-set pad_step 16.0
 set pads 0
 dict for {gate_name group} $gate_groups {
   lassign $group gate pins clock
   set added 0
+  set unpadded [group_arrival $pins]
   while {$added < 8 && [group_arrival $pins] < $pad_target($clock) - $pad_step / 2.0} {
     set clock_pin [$gate findITerm CLK]
     set net [$clock_pin getNet]
@@ -402,8 +402,8 @@ dict for {gate_name group} $gate_groups {
     incr added
     estimate_parasitics -placement
   }
-  puts [format "clock: %s with %d pads, macros at %.1f ps, aim %.1f ps (M5 wires)" \
-    $gate_name $added [group_arrival $pins] $pad_target($clock)]
+  puts [format "clock: %s with %d pads, macros at %.1f ps (%.1f ps before), aim %.1f ps (M5 wires)" \
+    $gate_name $added [group_arrival $pins] $unpadded $pad_target($clock)]
 }
 
 source $platform_dir/setRC.tcl

@@ -114,6 +114,13 @@ set scan_keep_plain {*stage1_q*}
 # Placement
 set place_density 0.70
 
+# Macro clock gates
+# Each gated macro group is padded to pad_lead (ps) ahead of the latest
+# register of its clock, one BUFx12f of about pad_step (ps) at a time, on
+# M5 wire estimates. Release 1.5 judged both on its layout (run record 28).
+set pad_lead 15.0
+set pad_step 16.0
+
 # Hold margins (ps)
 # The final margin is kept on extracted wires after routing, where sign-off
 # measures it. The clock stage repairs only the misses that its estimated

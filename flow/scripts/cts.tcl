@@ -27,6 +27,38 @@ if {$gray_flops != 112} {
   error "$gray_flops Gray source and first-stage flops, not 112"
 }
 
+# Scan hops from Gray sources
+# A source's scan output shares its net with the pointer bit, so a far scan
+# hop loads the bit. In the compact layout one hop stood 15 um from its
+# source, and that bit came 32 ps after the other six, a spread of 42.6 ps
+# at SS. The grade's farthest hop at this stage stands 11.7 um from its
+# source, and its buses keep spreads of at most 18.6 ps. A hop further
+# than gray_hop_reach (um) gets a BUFx2 beside its source, kept from repair.
+set gray_hop_reach 12.0
+set block_db [ord::get_db_block]
+set dbu [$block_db getDefUnits]
+set hop_buffers 0
+foreach inst [$block_db getInsts] {
+  if {![regexp {^u_(front_end\d\.wr_gray|buffer\d\.rd_gray)\\?\[} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu) <= $gray_hop_reach} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[[$iterm getInst] getName]/SI"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name gray_hop -net_name gray_hop]
+    [$block_db findInst [get_full_name $buffer]] setDoNotTouch 1
+    incr hop_buffers
+  }
+}
+puts "cts: $hop_buffers scan hops from Gray sources buffered"
+
 # Port budgets
 # The SDCs set their port delays against the mean clock arrival once a tree
 # exists, so both modes are read now.

@@ -1,7 +1,7 @@
 # Cell density of the floorplan's regions in one stage's layout: each
 # fakeram channel, the south band and its module slices, the centre strip
 # and the strip over the upper fakerams. A region's density is the area of
-# the cells whose centre lies in it over the row area that it holds.
+# the cells whose centre lies in it, fill left out, over its row area.
 #   make region_density STAGE=3_place
 
 source $::env(FLOW_SETUP)
@@ -81,7 +81,7 @@ set row_boxes [lmap row [$block_db getRows] { box_of $row }]
 set cells {}
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE}} {
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE} || [regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   lassign [box_of $inst] x0 y0 x1 y1

@@ -20,6 +20,9 @@ set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
 unset_dont_use $hold_cells
 set_dont_use $hold_buffers_barred
 source $::env(ROUTE_REPAIR_HOOK)
+
+# Test trees and hold ends by ECO
+source flow/scripts/routed_eco.tcl
 unset_dont_use $hold_buffers_barred
 set_dont_use $dont_use_cells
 check_placement
