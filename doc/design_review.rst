@@ -679,3 +679,55 @@ and reported rows 14 to 17. Rows R20 to R24 were found while the change was buil
      - moderate
      - The Gray sources and first stages keep their size from the clock stage on.
      - ``gray_buses`` (18.6 ps on the release layout)
+
+
+Compact derivative review
+=========================
+
+Before the compact derivative was laid out, a review that saw the specification and the plan's
+compact derivative section worked the area and pins against both draft outlines, the channel
+density, the timing spans, the clocks, the Gray buses and the drop through it, and reported rows
+18 and 19. Rows R25 and R26 were found while the derivative was built and checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 34 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - Fakeram channels narrowed to 14 um leave 11.84 um to place in, 12,242 um² over six
+       channels against the grade's 18,445 um², so the match and compare logic, which needs
+       more than 60% of the grade's channel area, would need about 90% density there.
+     - serious
+     - Each channel is sized from release 1.5's placed cells in it at no more than 70% density,
+       17.5 um from macro to macro, and the area comes from the centre strip and the south
+       band, which is 41.5 um high.
+     - run record 29: each channel's, band slice's and strip's density from the placed layout
+       against the grade's (``make region_density``), with the global route and worst paths
+   * - 19
+     - Neither draft outline kept the specification's 1.6:1 rectangle (1.41:1 at 73%, 0.73:1 at
+       78%), and 62% of 53,014 um² needs more core than the whole 76,000 um² die, so the
+       floorplan check would fail on ``flm_compact`` or check nothing.
+     - moderate
+     - The derivative keeps 1.6:1 (348.62 x 217.89 um) and gives way on the starting
+       utilization only, 70% as its own figure, which the floorplan check holds it to.
+     - the floorplan check on both configurations, each failing on the other's settings
+       (``compact_outline_bad_case`` and ``floorplan_outline_bad_case`` in CI)
+   * - R25
+     - The routed repair left five event queue ends of ``evt_ready`` under the 13 ps hold
+       margin in the compact layout, the worst at +4.8 ps, because a hold cell at the end's
+       pin costs about three times at SS what it gives at FF.
+     - serious
+     - A scripted ECO in the repair stage mends each such end further up its hold path, by a
+       slower threshold, a weaker drive or a BUFx2 on a branch, keeping 20 ps of setup.
+     - sign-off ``slack`` and the hold goal on both configurations; run record 29
+   * - R26
+     - One Gray source's scan hop stood 15 um away in the compact layout, which loaded the
+       pointer bit and spread its bus to 42.6 ps at SS against the project's 40 ps aim.
+     - moderate
+     - A scan hop from a Gray source further than 8 um gets a buffer beside the source.
+     - ``gray_buses`` on both configurations

@@ -6,8 +6,9 @@ Integration notes
 single supply. It sits between the four PHY modules of the x32 link on its south side and the
 chip's event recorder, control processor and PLL on its north side. Its ports and registers
 are specified in the Flit link monitor interface document. Every figure below is that of the
-released layout, the 1.6 GHz grade of revision 0x03, built in Release 1.4 and signed off in
-Release 1.4.1 (README), whose views stand in ``views/``.
+1.6 GHz grade of revision 0x03 (``flm_1600``), whose views stand in ``views/flm_1600``, unless
+it names an earlier release. The compact derivative ``flm_compact`` has the same ports in a
+smaller outline, and the section Compact derivative gives what differs for it.
 
 
 Outline and pins
@@ -201,6 +202,52 @@ register does
 not tell the grades apart, so the chip must record which layout it holds, and software must not
 raise ``core_clk`` above 1.475 GHz on a part built from release 1.3. The timing models of one
 grade must not be used with the other's layout.
+
+
+Compact derivative
+==================
+
+``flm_compact`` is the same block, release 1.5's netlist with ID 0x464C4D03, in a die of
+348.624 x 217.890 um (75,961 um², 11% under the grade's 85,130 um²). The chip sees the same
+ports, clocks, port budgets, modes and power limit. What differs is the outline, the pin
+positions and the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``flm_1600``
+     - ``flm_compact``
+   * - outline
+     - 369.198 x 230.580 um
+     - 348.624 x 217.890 um
+   * - south pins (PHY modules 0 to 3, west to east)
+     - as release 1.2's abstract
+     - the grade's order and spacing within each module, module m moved west by 2.59, 7.68,
+       12.86 and 18.05 um
+   * - north pins (event and register ports, clocks, resets, test)
+     - as release 1.2's abstract
+     - the grade's order and spacing, 10.27 um west, and 12.69 um lower with the top edge
+   * - supply straps (M9)
+     - 68 VSS and 67 VDD
+     - 64 VSS and 64 VDD, on the same 5.4 um pitch from the core's lower left corner
+   * - abstract and views
+     - ``views/flm_1600``
+     - ``views/flm_compact``
+
+Every pin keeps its edge, layer and width, and the order along each edge is the grade's, so the
+chip's routes to the PHYs, the event recorder and the control processor keep their topology and
+only their end points move. ``flow/flm_compact/pins.txt`` lists every pin shape, and the abstract
+check holds the compact LEF to it. The drop analysis feeds the grid at bumps on the same 50 um
+grid from the block's lower left corner. The views of one configuration must never be used with
+the other's layout: the outlines differ, and so do the clock arrivals that the timing models
+and the hand-off constraints carry.
+
+The derivative's figures are in the README's Release 1.6 section and in run records 29 and 30.
+Its macro clock gates are padded to 21.5 ps ahead of the latest register, against 15 ps in the
+grade, so its macros see their edge a little earlier, and its static drop is taken at the same
+workload power on about 12% less area.
 
 
 Resets
@@ -422,7 +469,8 @@ the constraints, the models and the abstract to the layout (``checks/README.rst`
    * - ``flm_<mode>_<corner>.sdc``
      - the hand-off constraints of each mode at each corner
 
-The LEF, the six models and the six hand-off constraint files are released in ``views/`` by
+The LEF, the six models and the six hand-off constraint files of each configuration are
+released in ``views/flm_1600`` and ``views/flm_compact`` by
 ``make release_views``, and the sign-off compares them with a fresh build. From release 1.3 the
 pins stand where the 1.2 abstract has them, so the LEF's pins equal 1.2's, but every other view
 belongs to the new layout and replaces the earlier one, the models, parasitics and hand-off

@@ -1193,6 +1193,120 @@ grade's rate (run record 26). Release 1.5 adds the macro clock gates and reads +
 at SS and +14.2 ps of hold at FF (run record 28).
 
 
+Compact derivative
+==================
+
+``flm_compact`` is the 1.6 GHz grade's netlist laid out in a smaller die. RTL, synthesis, clock
+gates, ports, the order of the pins along each edge, the bench and the ID register (0x464C4D03)
+are release 1.5's, and every limit is the grade's except the die, which must stay at or under
+76,000 um², about 11% under the grade's 85,130 um². Both configurations are built from the one
+synthesized netlist and share every flow script. The compact settings in
+``flow/flm_compact/setup.tcl`` source the grade's and change only the outline, the band, the
+fakeram channels and the macro gates' padding, and its layout stands in ``build/flm_compact``.
+
+Outline
+-------
+
+The cells do not shrink, so the area comes out of the channels and strips around the macros.
+We keep the specification's 1.6:1 rectangle and let the starting utilization give way. The
+floorplan check holds ``flm_compact`` to its own figure of 70% (measured 69.8% on its floorplan),
+beside the grade's 62%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Item
+     - Size
+     - Derivation
+   * - die width x height
+     - 348.62 x 217.89 um (75,961 um²)
+     - core and the 2.16 um margin, at 1.600:1
+   * - core width x height
+     - 344.30 x 213.57 um
+     - 6,376 sites by 791 rows, the largest 1.6:1 core whose die stays under 76,000 um²
+   * - macros with their halos
+     - 43,754 um²
+     - 24 fakerams of 18.88 x 86.16 um and 16 regfiles of 10.52 x 28 um (side halos only)
+   * - room for standard cells
+     - 29,779 um²
+     - release 1.5 placed 15,561 um² of cells, hold cells and spares included: 52% (grade 40%)
+   * - starting utilization
+     - 69.8%
+     - (13,865 + 37,453) / 73,533 um² on the floorplan database
+   * - south band
+     - 41.04 um
+     - the lower fakerams at 43.20 um, on the 2.16 um macro grid; regfiles lowered 3.24 um to
+       12.96 um so that they end 2.24 um under them
+   * - fakeram channel
+     - 17.52 um edge to edge
+     - release 1.5's cells in its busiest channel at no more than 70% density
+   * - one direction's columns
+     - 157.2 um wide
+     - three pairs of 50.96 um back to back with 2.16 um between them
+   * - centre strip
+     - 29.83 um wide
+     - what the two directions leave of the core (grade 35.5 um)
+   * - strip over the upper fakerams
+     - 2.13 um
+     - the rest of the core height, under the north pins
+
+A channel at 14 um would leave 11.84 um to place in, a third less than the grade's, and the match
+and compare logic would need about 90% density there. A 60% density cap already pushed that
+logic out of its channels once and cost 0.9 ns, so the channels carry no blockage and are sized
+from the cells that release 1.5 placed in them. The fallback of the plan, three fakerams high in
+two pairs per direction (about 242 x 311 um), was kept for the case that the first placement
+showed the south band or the centre strip unable to hold their logic at 70% or less. It did not
+(run record 29), so the derivative keeps the grade's arrangement.
+
+Placement trial
+---------------
+
+We placed the 1.6:1 arrangement first and read each region's density from the placed layout
+(``make region_density CONFIG=flm_compact``, cell area over row area, fill left out). The
+busiest channel holds 66.2% where the grade's holds 62.4%, the band slices 35 to 65% and the
+centre strip 59.8%, so every region stays under 70%. The outermost mirror channels, which the
+grade leaves nearly empty, take some of the delay line (16 to 25%). The global route showed no
+overflow (64 gcell edges over the adjusted capacity, all with free tracks, against 107 in the
+grade), and the placement read +32 ps of setup at SS (grade +50 ps) with an HPWL 9% longer.
+Run record 29 has the tables and the worst paths.
+
+Pins, grid and clocks
+---------------------
+
+The pins keep their edges and their order along each edge, so the chip's wiring to the PHYs, the
+event recorder and the control processor keeps its topology. ``flow/pin_table.py`` writes
+``flow/flm_compact/pins.txt`` from the outline. Each PHY module's 260 pins move with the centre
+of its slice, which is 86.08 um wide here, by whole M5 tracks (0.096 um), module 0 by 2.59 um
+west and module 3 by 18.05 um west. The north pins move with the die centre, 10.27 um west. Given
+the grade's outline, the script writes the grade's table row for row.
+
+The power grid keeps the grade's straps and pitches, and the drop analysis takes the bumps on
+the same 50 um grid from the lower left corner (``make feed_points CONFIG=flm_compact``). The
+macros and cells draw what they draw in the grade on about 12% less area.
+
+The trees are built as in the grade, and the macro-group gates are hung and padded the same way.
+The padding's step and lead are this layout's own. One pad adds 16.5 ps here on M5 wire
+estimates (23 pads in eight groups, 15.9 to 16.8 ps each). Padded to the grade's lead of 15 ps,
+the routed groups came between 13.9 ps early and 13.0 ps late against their estimates, and the
+latest of them, a read port, became the latest sink of the core tree. The lead is therefore
+21.5 ps, the latest error and half a pad, so that no group lands after the latest register.
+
+Three cases arose first in the compact layout, and the flow now handles each in both
+configurations. The event port's ready input fans out to event queue registers that are clocked
+later against the port's reference here, and the routed repair left five of their ends under the
+13 ps hold margin, the worst at +4.8 ps, because a hold cell at the end's own pin costs more
+setup than the end has. A scripted ECO in the repair stage (``flow/scripts/routed_eco.tcl``) walks
+each such end's hold path back and gives a cell on it a slower threshold or a weaker drive, or an
+input pin a BUFx2, wherever the paths through it keep 15 ps of setup. The same ECO repairs the
+limits of the scan enable and test mode trees with the case analysis lifted, since the timer
+gives a constant net no slew while the sign-off checks it, and a BUFx2 in the compact scan enable
+tree read 355 ps against 320 ps. The scan stitch had also hung one Gray source's scan hop 15 um
+away, which loaded that pointer bit and spread its bus to 42.6 ps at SS, so a scan hop from a
+Gray source further than 12 um now gets a buffer beside the source. In the grade's layout only
+the test tree repair changes anything, one BUFx2 of the scan enable tree that becomes a BUFx5.
+
+
 RTL freeze
 ==========
 
