@@ -11,7 +11,8 @@ import sys
 # M5 tracks run every 0.096 um, so pins move by whole tracks only.
 TRACK_PITCH = 0.096
 
-# The M9 straps of the core grid: 1.6 um wide on a 5.4 um pitch, VSS first.
+# The M9 straps of the core grid: 1.6 um wide on a 5.4 um pitch, VSS first,
+# each with its centre inside the core.
 STRAP_WIDTH = 1.6
 STRAP_PITCH = 5.4
 STRAP_START = {"VSS": 0.2, "VDD": 2.9}
@@ -145,7 +146,7 @@ def main():
     core_x0, core_x1 = margin, width - margin
     for net, use in (("VDD", "power"), ("VSS", "ground")):
         x = core_x0 + STRAP_START[net]
-        while x + STRAP_WIDTH <= core_x1:
+        while x + STRAP_WIDTH / 2 <= core_x1:
             written.append([net, "inout", use, "M9", x, margin - STRAP_OVERHANG, x + STRAP_WIDTH,
                             height - margin + STRAP_OVERHANG])
             x += STRAP_PITCH

@@ -27,12 +27,12 @@ create_clock -name cfg_clk -period 10000.0000 [get_ports {cfg_clk}]
 set_clock_uncertainty -setup 300.0000 cfg_clk
 set_clock_uncertainty -hold 8.0000 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
-set_input_delay 191.975 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {\
+set_input_delay 191.341 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {\
     evt_ready {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]}\
     {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]}\
     {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}\
   }]
-set_input_delay 565.790 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {evt_ready}]
+set_input_delay 566.431 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {evt_ready}]
 set_input_delay 100.105 -clock [get_clocks {rx_clk0}] -min -add_delay [get_ports {\
     {phy0_data[0]} {phy0_data[1]} {phy0_data[2]} {phy0_data[3]} {phy0_data[4]} {phy0_data[5]}\
     {phy0_data[6]} {phy0_data[7]} {phy0_data[8]} {phy0_data[9]} {phy0_data[10]} {phy0_data[11]}\
@@ -415,12 +415,12 @@ set_input_delay 4602.285 -clock [get_clocks {cfg_clk}] -max -add_delay [get_port
     {reg_wdata[25]} {reg_wdata[26]} {reg_wdata[27]} {reg_wdata[28]} {reg_wdata[29]} {reg_wdata[30]}\
     {reg_wdata[31]} reg_write\
   }]
-set_input_delay 2225.790 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
+set_input_delay 2226.431 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
     {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]}\
     {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]}\
     {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}\
   }]
-set_output_delay -191.975 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {\
+set_output_delay -191.341 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {\
     {evt_data[0]} {evt_data[1]} {evt_data[2]} {evt_data[3]} {evt_data[4]} {evt_data[5]}\
     {evt_data[6]} {evt_data[7]} {evt_data[8]} {evt_data[9]} {evt_data[10]} {evt_data[11]}\
     {evt_data[12]} {evt_data[13]} {evt_data[14]} {evt_data[15]} {evt_data[16]} {evt_data[17]}\
@@ -436,7 +436,7 @@ set_output_delay -191.975 -clock [get_clocks {core_clk}] -min -add_delay [get_po
     {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]}\
     {scan_out[13]} {scan_out[14]} {scan_out[15]}\
   }]
-set_output_delay 114.210 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
+set_output_delay 113.569 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
     {evt_data[0]} {evt_data[1]} {evt_data[2]} {evt_data[3]} {evt_data[4]} {evt_data[5]}\
     {evt_data[6]} {evt_data[7]} {evt_data[8]} {evt_data[9]} {evt_data[10]} {evt_data[11]}\
     {evt_data[12]} {evt_data[13]} {evt_data[14]} {evt_data[15]} {evt_data[16]} {evt_data[17]}\
@@ -465,7 +465,7 @@ set_output_delay 4397.715 -clock [get_clocks {cfg_clk}] -max -add_delay [get_por
     {reg_rdata[23]} {reg_rdata[24]} {reg_rdata[25]} {reg_rdata[26]} {reg_rdata[27]} {reg_rdata[28]}\
     {reg_rdata[29]} {reg_rdata[30]} {reg_rdata[31]}\
   }]
-set_output_delay 1774.210 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
+set_output_delay 1773.569 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
     {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]}\
     {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]}\
     {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}\
