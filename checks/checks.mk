@@ -14,6 +14,8 @@
 #                 tests/cases/checks_scan_enable.sed  (a pointer second stage with scan enable low)
 #   four_state    tests/cases/checks_four_state.v     (evt_valid from a flop without reset)
 #   outline       tests/cases/checks_outline_setup.tcl (a square outline at 70%)
+#                 flow/flm/setup.tcl with CONFIG=flm_compact, flow/flm_compact/setup.tcl
+#                 on the grade (each layout against the other's outline)
 # Run one with CASE=FILE, for example make check_scan_shift CASE=tests/cases/checks_scan_chains.txt.
 
 CHECK_DIR := $(BUILD_DIR)/checks
