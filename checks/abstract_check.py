@@ -10,7 +10,10 @@ SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 GRID_LAYERS = ["M8", "M9"]
 SAMPLE_PITCH = 2.0
 MIN_COVER = 0.99
-PIN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "flm", "pins.txt")
+FLOW_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
+PIN_TABLE = os.path.join(FLOW_DIR, "flm", "pins.txt")
+sys.path.insert(0, FLOW_DIR)
+from pin_table import read_table  # noqa: E402
 
 
 def fail(message):
@@ -131,25 +134,12 @@ def read_def(path):
 
 
 def read_assignment(path):
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        fail(f"cannot read the pin assignment {path}: {error}")
+    rows, lines = read_table(path, fail)
     release = re.search(r"of release (\S+)", lines[0]) if lines else None
     if not release:
         fail(f"{path} does not begin with the line that names its release")
     pins = {}
-    for number, line in enumerate(lines, 1):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if len(words) != 8:
-            fail(f"cannot read line {number} of {path}: {line}")
-        name, direction, use, layer = words[:4]
-        try:
-            x1, y1, x2, y2 = (float(word) for word in words[4:])
-        except ValueError:
-            fail(f"cannot read line {number} of {path}: {line}")
+    for name, direction, use, layer, x1, y1, x2, y2 in rows:
         pin = pins.setdefault(name, {"direction": direction.upper(), "use": use.upper(), "shapes": []})
         pin["shapes"].append((layer, x1, y1, x2, y2))
     if not pins:

@@ -49,7 +49,8 @@ def outline(settings):
     return core_width + 2 * margin, core_height + 2 * margin, margin
 
 
-def read_table(path):
+def read_table(path, fail=fail):
+    """Rows of a pin table as [name, direction, use, layer, x1, y1, x2, y2], and its lines."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -67,7 +68,7 @@ def read_table(path):
         except ValueError:
             fail(f"cannot read line {number} of {path}: {line}")
         rows.append([name, direction, use, layer, x1, y1, x2, y2])
-    return rows
+    return rows, lines
 
 
 def module_of(name):
@@ -99,7 +100,7 @@ def main():
     grade_slice = (grade_width - 2 * margin) / 4
     slice_width = (width - 2 * margin) / 4
 
-    rows = read_table(arguments.grade_table)
+    rows, _ = read_table(arguments.grade_table)
     written = []
 
     # Signal pins
