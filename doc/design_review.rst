@@ -705,7 +705,7 @@ density, the timing spans, the clocks, the Gray buses and the drop through it, a
      - serious
      - Each channel is sized from release 1.5's placed cells in it at no more than 70% density,
        17.5 um from macro to macro, and the area comes from the centre strip and the south
-       band, which is 41.5 um high.
+       band, set at 41.5 um (41.04 um on the macro grid).
      - run record 29: each channel's, band slice's and strip's density from the placed layout
        against the grade's (``make region_density``), with the global route and worst paths
    * - 19
@@ -723,7 +723,7 @@ density, the timing spans, the clocks, the Gray buses and the drop through it, a
        pin costs about three times at SS what it gives at FF.
      - serious
      - A scripted ECO in the repair stage mends each such end further up its hold path, by a
-       slower threshold, a weaker drive or a BUFx2 on a branch, keeping 20 ps of setup.
+       slower threshold, a weaker drive or a BUFx2 on a branch, keeping 15 ps of setup.
      - sign-off ``slack`` and the hold goal on both configurations; run record 29
    * - R26
      - One Gray source's scan hop stood 15 um away in the compact layout, which loaded the

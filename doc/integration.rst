@@ -246,8 +246,41 @@ and the hand-off constraints carry.
 
 The derivative's figures are in the README's Release 1.6 section and in run records 29 and 30.
 Its macro clock gates are padded to 21.5 ps ahead of the latest register, against 15 ps in the
-grade, so its macros see their edge a little earlier, and its static drop is taken at the same
-workload power on about 12% less area.
+grade, so its macros see their edge a little earlier. Power and drop, from release 1.6's record
+run at TT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``flm_1600``
+     - ``flm_compact``
+     - Source
+   * - Whole block, sign-off workload
+     - 122.63 mW
+     - 122.64 mW
+     - sign-off power check
+   * - of which in the 40 macros
+     - 102.72 mW
+     - 102.70 mW
+     - sign-off power check
+   * - Standard cells, full load (busy window)
+     - 96.63 mW
+     - 97.82 mW
+     - own idle power check
+   * - Standard cells, idle
+     - 10.82 mW (11.19%)
+     - 10.78 mW (11.02%)
+     - own idle power check
+   * - Static IR drop, VDD / VSS
+     - 0.93% / 0.56%
+     - 0.56% / 0.80%
+     - sign-off drop check
+
+The macros' figures rest on the kit's typical-only views, as in the grade, and are estimates.
+The whole-block figures at full load and at idle that the Power section gives for the grade
+were not worked out again for the derivative, whose netlist and workload are the same.
 
 
 Resets

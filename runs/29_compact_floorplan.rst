@@ -200,8 +200,10 @@ ps on average. The routed arrivals at SS, on the checks' extraction of layout B,
 insertion and its skew (36.5 ps against 31.1 ps for the registers alone). The step is set to the
 16.5 ps of this layout, and the lead to 21.5 ps, the latest error and half a step, so that no
 group should land after the latest register. On the final layout the gated core groups arrive
-between 309.2 and 336.6 ps and the latest core sink is a register at 349.6 ps, and the hold
-cells fell from 7,115 (layout A) to 6,796 (release 1.5: 7,228).
+between 309.2 and 336.6 ps and the latest core sink is a register at 349.6 ps. A mirror bank's
+macro is now the earliest core sink, and the skew is 37.4 ps against 31.0 ps for the registers
+alone, inside the shift mode's aim of 55 ps. The hold cells fell from 7,115 (layout A) to 6,796
+(release 1.5: 7,228).
 
 Figures
 -------

@@ -310,3 +310,24 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,014
      - `Release 1.5 <28_release.rst>`_
+   * - 29
+     - be1d6e4 to 88619a6, the compact configuration in the project's own build folders at 6
+       threads
+     - placement trial, then layouts A, B and final with partial and whole sign-off runs
+     - +17.1
+     - 0
+     - +11.2 (FF)
+     - 0 (64 edges over, free tracks)
+     - 0 router
+     - 53,067
+     - `Compact derivative: floorplan trial and closure <29_compact_floorplan.rst>`_
+   * - 30
+     - 98764a8 (Release 1.6), a fresh clone's build of both configurations at 6 threads
+     - GDS, views, full sign-off of each with ``--record``, then ``--release``
+     - +23.9 / +17.1
+     - 0
+     - +14.2 / +11.2 (FF)
+     - not read
+     - 0 router, 0 drc
+     - 53,014 / 53,067
+     - `Release 1.6 <30_release.rst>`_
