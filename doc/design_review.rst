@@ -731,3 +731,50 @@ density, the timing spans, the clocks, the Gray buses and the drop through it, a
      - moderate
      - A scan hop from a Gray source further than 8 um gets a buffer beside the source.
      - ``gray_buses`` on both configurations
+
+
+Defects found after release 1.6
+===============================
+
+Rows R27 to R30 are defects of the RTL found against the interface document and the plan after
+release 1.6. Revision 0x04 mends them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 34 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - After a core reset a direction restored its alignment from any two held markers, so a
+       lone marker reported missing, or one left after a module's reset, was paired with a
+       marker of another flit, and every flit after the restart joined two flits' halves.
+     - serious
+     - A flag that the core reset leaves alone allows the restore only from the marker pair of
+       the last alignment, and clears on a module reset, on every new marker, also during the
+       core reset, and on a skew error.
+     - bench runs ``reset_alone`` (lone marker, with and without a module reset, and a
+       marker during the core reset, both directions)
+   * - R28
+     - With markers 16 rx cycles apart and 16 words of skew, the leading module's next marker
+       replaced the waiting one's address before its partner came, so the direction joined
+       flit k+4 with flit k and then stopped.
+     - serious
+     - Each module keeps two waiting marker addresses, and an alignment pairs the oldest of
+       each.
+     - bench run ``skew`` (bursts at the limits of spacing and skew, both signs)
+   * - R29
+     - An honest replay with a regenerated sequence field and CRC was counted as a mismatch,
+       because the mirror compared all 512 bits.
+     - serious
+     - The compare leaves out H[10:0] and the CRC fields of the replay's format.
+     - bench run ``replay`` (formats 1 to 3, and a one-bit change outside those fields)
+   * - R30
+     - ``reg_rdata`` carried read data for one cycle with ``reg_ack`` low when a cfg reset took
+       effect in the acknowledge cycle.
+     - minor
+     - The read data register clears with the acknowledge pulse on a reset edge.
+     - bench run ``reset_handshake`` (cfg reset stepped across a read)

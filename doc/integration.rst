@@ -6,7 +6,7 @@ Integration notes
 single supply. It sits between the four PHY modules of the x32 link on its south side and the
 chip's event recorder, control processor and PLL on its north side. Its ports and registers
 are specified in the Flit link monitor interface document. Every figure below is that of the
-1.6 GHz grade of revision 0x03 (``flm_1600``), whose views stand in ``views/flm_1600``, unless
+1.6 GHz grade of revision 0x04 (``flm_1600``), whose views stand in ``views/flm_1600``, unless
 it names an earlier release. The compact derivative ``flm_compact`` has the same ports in a
 smaller outline, and the section Compact derivative gives what differs for it.
 
@@ -191,23 +191,22 @@ clock over all six trees as one domain.
 Speed grades
 ------------
 
-The block comes in two speed grades of the same function, revision 0x03 with ID 0x464C4D03, with
-the same outline, macros and pins. The 1.475 GHz grade is release 1.3. The 1.6 GHz grade is
-the layout and views of release 1.4, signed off in release 1.4.1. Each grade has its own layout
-and views. Only ``core_clk`` differs (678 and 625 ps),
-and with it the event port's budgets, which count from the core period. At 625 ps the 340 ps
-outside leaves the block 266 ps on each side of the event pins, and on the released layout the
-worst event paths keep +23.7 ps (``evt_ready`` in) and +63.5 ps (``evt_data`` out) at SS. The ID
-register does
-not tell the grades apart, so the chip must record which layout it holds, and software must not
-raise ``core_clk`` above 1.475 GHz on a part built from release 1.3. The timing models of one
-grade must not be used with the other's layout.
+The block comes in two speed grades with the same outline, macros and pins. The 1.475 GHz grade
+is release 1.3, revision 0x03 with ID 0x464C4D03. The 1.6 GHz grade is revision 0x04 with ID
+0x464C4D04 from release 1.7, whose function differs from 0x03's as the revision table of the
+interface document gives. Releases 1.4 to 1.6 built it as revision 0x03. Each grade has its own
+layout and views. Only ``core_clk`` differs (678 and 625 ps), and with it the event port's
+budgets, which count from the core period. At 625 ps the 340 ps outside leaves the block 266 ps
+on each side of the event pins. A part that reads revision 0x03 may be of either grade, so the
+chip must record which layout it holds, and software must not raise ``core_clk`` above
+1.475 GHz on a part built from release 1.3. The timing models of one grade must not be used with
+the other's layout.
 
 
 Compact derivative
 ==================
 
-``flm_compact`` is the same block, release 1.5's netlist with ID 0x464C4D03, in a die of
+``flm_compact`` is the same block, the same netlist as ``flm_1600`` with ID 0x464C4D04, in a die of
 348.624 x 217.890 um (75,961 um², 11% under the grade's 85,130 um²). The chip sees the same
 ports, clocks, port budgets, modes and power limit. What differs is the outline, the pin
 positions and the views.
@@ -590,7 +589,7 @@ and all 972 are free again.
 Revision field
 ==============
 
-The low byte of the ID register is the revision, 0x03 in this layout (0x464C4D03). Each bit
+The low byte of the ID register is the revision, 0x04 in this layout (0x464C4D04). Each bit
 comes from one of a pair of tie cells, ``u_stats.u_revision.g_bit[i].u_high`` (TIEHIx1) and
 ``.u_low`` (TIELOx1), both placed and kept through every layout step. The bit's net runs from
 the one in use to the ID read logic, and the other's output is open. To change a bit in a

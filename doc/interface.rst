@@ -182,7 +182,9 @@ Each module's word is taken on ``rx_clk{m}`` when ``phy{m}_valid`` is high. A ma
 and 2, bytes 32 to 63 for modules 1 and 3) of a flit. Words before a module's first marker after
 its reset are ignored. Markers must be at least 16 rx cycles apart, and the two modules of a
 direction must mark the same flits with at most 16 words of skew between them. Every later marker
-realigns the direction, as after a retraining.
+realigns the direction, as after a retraining. The markers of the two modules are paired in the
+order they came, so the leading module may mark its next flit before its partner has marked the
+one before.
 
 
 Register port
@@ -285,7 +287,7 @@ Global registers
    * - 0x0000
      - ID
      - RO
-     - 0x464C4D03
+     - 0x464C4D04
      - [31:8] 0x464C4D, [7:0] revision (see the revision table below)
    * - 0x0001
      - PARAMS
@@ -335,6 +337,12 @@ so a later revision that changes only metal layers also changes the value that s
      - none in function, 0x02's function with ID 0x464C4D03
      - new layout with the same outline and pins as 0x02 (release 1.3), in which the trigger-taken
        flip-flops are in the RTL and in the scan chains
+   * - 0x04
+     - a core reset realigns a direction only from its last aligned marker pair, markers are
+       paired oldest first, a replay's compare leaves out H[10:0] and the CRC fields, and
+       ``reg_rdata`` is 0 in a cfg reset
+     - new layouts of both configurations, the 1.6 GHz grade and the compact derivative,
+       with their outlines and pins unchanged (release 1.7)
 
 Direction registers
 -------------------
@@ -464,10 +472,10 @@ link's rate.
      - originals written to the mirror
    * - 3
      - REPLAYS_MATCHED
-     - replays equal to their original
+     - replays equal to their original in every bit but H[10:0] and the CRC fields
    * - 4
      - REPLAY_MISMATCHES
-     - replays that differ from their original
+     - replays that differ from their original in a bit other than H[10:0] and the CRC fields
    * - 5
      - REPLAYS_STORED
      - replays stored because their slot was empty
@@ -752,11 +760,14 @@ can still complete.
        acknowledge had not reached the cfg side, is thus done a second time.
    * - ``core_rst_n``
      - first cycle after release
-     - ``evt_valid`` is low. A direction whose front ends both hold a marker realigns by itself
-       (DESKEW_STATUS[0] is 1 from the 37th ``core_clk`` edge after the rise), with the mirror
-       empty and numbering waiting for a good explicit flit. Its first flit is the one that the
-       lagging module was writing at the restart, and no flit delivered before the reset
-       appears again. A waiting register access goes ahead.
+     - ``evt_valid`` is low. A direction realigns by itself (DESKEW_STATUS[0] is 1 from the
+       37th ``core_clk`` edge after the rise) if both front ends still hold the marker pair that
+       it was last aligned on, with no reset of either module, no later marker on either module
+       and no skew error since, before or during the core reset. The mirror is then empty and
+       numbering waits for a good explicit flit. Its first flit is the one that the lagging
+       module was writing at the restart, and no flit delivered before the reset appears
+       again. Any other direction stays out of alignment and delivers nothing until both
+       modules have new markers. A waiting register access goes ahead.
    * - ``rx_rst_n{m}``
      - during the reset, mid-traffic
      - The direction delivers no beat later than 8 core cycles after the pin falls and never

@@ -114,9 +114,13 @@ tells the deskew where the next flit starts.
 Aligning and reading
 --------------------
 
-The deskew keeps one read pointer per module. When both modules of a direction have a new
-marker, it sets each read pointer to its module's marker address. Because each module counts
+The deskew keeps one read pointer per module. Each module's new markers wait in arrival order
+for their partners, and when both modules of a direction have one waiting, the deskew sets each
+read pointer to the address of its module's oldest waiting marker. Because each module counts
 from its own marker, the two pointers then address words of the same flit whatever the skew.
+Markers 16 rx cycles apart with 16 words of skew put the leading module's next marker in the core
+before its partner's current one, so each module keeps two waiting addresses. Pairing the newest
+instead would join the leading module's flit k+4 with the partner's flit k.
 While aligned, the deskew reads a whole flit (both buffers at their own pointer, four beats on
 four consecutive core cycles) whenever both modules have at least four words available
 (``avail[m] = wptr_sync[m] - rptr[m]`` mod 128) at a flit boundary, and it keeps reading flits
@@ -144,8 +148,8 @@ reads as 15 to 18, and one of 19 words as 18 to 21. The thresholds follow from t
      - report, drop alignment, wait for new markers on both modules
    * - missing marker
      - one module has a new marker, the other none, and the marked module has written more than
-       22 words since it
-     - report, discard the pending marker, wait for new markers on both
+       22 words since its oldest waiting one
+     - report, discard that marker, wait for new markers on both
    * - overrun
      - aligned and ``avail`` of either module at least 48
      - report, advance both read pointers by 32 words (8 flits), stay aligned
@@ -173,15 +177,21 @@ backstop still sits below the 64 words that would overwrite unread data.
 Realigning after a core reset
 -----------------------------
 
-The front ends keep their markers through a core reset, so after release each direction
-realigns by itself. The deskew first counts 32 cycles, which covers the round trip of its cleared
-read pointer to the front ends and of their overwrite levels back, and keeps its read pointers
-on the write pointers meanwhile. If both modules then hold a marker and neither has a new one,
-it takes ``since[m] = wptr_sync[m] - mark_addr[m]`` (mod 128) and picks the lagging module as
+The front ends keep their markers through a core reset, so after release a direction can
+realign by itself. It does so only from the pair of markers that it was last aligned on, since
+any other held marker may have no partner. A flag in the deskew, which the core reset leaves
+alone, is set when an alignment leaves no marker waiting, and cleared by a reset of either
+module, by every new marker and by a skew error. The marker toggles are followed through the core
+reset for this, so a marker that arrives while the core is held also clears the flag. The deskew
+first counts 32 cycles, which covers the round trip of its cleared read pointer to the front ends
+and of their overwrite levels back, and keeps its read pointers on the write pointers meanwhile.
+If the flag is still set, both modules hold a marker and neither has a new one, it takes ``since[m] = wptr_sync[m] - mark_addr[m]`` (mod 128) and picks the lagging module as
 the one whose ``since`` is smaller in a signed comparison of the two, because a marker held for
 a long time can have wrapped at 128 in one module and not yet in the other. With
 ``k = since[lagging] >> 2`` it sets ``rptr[m] = mark_addr[m] + 4k`` and is aligned again
-33 cycles after the core leaves reset, with a realign pulse that empties the mirror.
+33 cycles after the core leaves reset, with a realign pulse that empties the mirror. A marker
+that arrives before the restore is complete stops it, and the direction waits for new markers on
+both modules, as it does whenever the flag is clear.
 
 That is the lagging module's last flit boundary. The flit that the module is still writing
 there began after the reset, so no flit delivered before the reset appears again, while the
@@ -365,7 +375,8 @@ For a good flit with number n in slot s = n mod 128 and ``back = (top - n)`` mod
        ``top`` and n, ``top`` = n
      - ORIGINALS
    * - at or below ``top``, ``back`` < 128, slot s holds n
-     - replay: read and compare all 512 bits of each beat
+     - replay: read each beat and compare it with the stored one, leaving out the fields that a
+       transmitter regenerates (below)
      - REPLAYS_MATCHED or REPLAY_MISMATCHES
    * - at or below ``top``, ``back`` < 128, slot s empty
      - store it, ``top`` unchanged
@@ -373,6 +384,12 @@ For a good flit with number n in slot s = n mod 128 and ``back = (top - n)`` mod
    * - ``back`` of 128 or more
      - outside the window, nothing stored
      - OUTSIDE_WINDOW
+
+A transmitter rewrites the sequence field of a replayed flit, because explicit and implied flits
+alternate in the retry scheme of the UCIe Specification Revision 1.1, Section 3.8, and with it the
+CRC. So the compare leaves out H[10:0] and both CRC fields of the replay's format and takes every
+other bit, H[15:11] and bytes 254 and 255 of formats 1 and 2 included. A replay that differs in
+any of those is a mismatch.
 
 Because ``top`` clears every slot that it skips (at cycle 4 of the original's last beat), a valid
 slot inside the window always holds its own number, so the slot keeps no number at all. The
@@ -529,8 +546,8 @@ receive reset must outlast the front end's delayed pointer clear. The front end 
 write pointer and its marker record (address, toggle and seen level) for 8 rx cycles after the
 reset asserts, then clears them and keeps them at 0 until 8 rx cycles after release. By then the
 core has held that module for several cycles, so it never samples a pointer that jumps, and 16
-cycles leave 8 in hand. The cfg reset only has to clear the port's synchronizer stages and its
-handshake state.
+cycles leave 8 in hand. The cfg reset only has to clear the port's synchronizer stages, its
+handshake state and its read data register.
 
 A core reset leaves the register bridge waiting 63 core cycles (39.4 ns, nearly four ``cfg_clk``
 cycles) before it serves a request. A dropped request needs two ``cfg_clk`` edges and two core
@@ -540,7 +557,8 @@ the cfg side samples it.
 
 Resets together act as each does alone. A direction whose front ends were reset waits for new
 markers on both modules whether or not the core was reset too, and with the core reset alone it
-realigns by itself from the held markers.
+realigns by itself from the marker pair it was last aligned on, unless a marker came after that
+pair or a skew error was reported.
 
 
 Clock gating and idle power

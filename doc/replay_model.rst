@@ -15,7 +15,9 @@ its CRC at both the receiver and the monitor, fails at the monitor only, or fail
 receiver only. Each flit is sent with an explicit or implied number, and a replayed flit
 can carry data that differs from its original. The transmitter has a replay timer, so a
 lost Nak cannot stop the link. A flit's data is a tag that counts its number over two
-laps, so a compare with a flit of another lap shows up as different data. The monitor
+laps, so a compare with a flit of another lap shows up as different data. The tag stands for
+the flit without its sequence field, explicit flag and CRC fields, which the mirror leaves out of
+its compare, so a replay sent implied after an explicit original is still honest. The monitor
 can realign (core reset or new markers) at any time.
 
 We chose the smallest sizes at which the cases meet:

@@ -1,4 +1,4 @@
-Revision field 0x01 of the metal-only trial: bit 1 moves to its low tie cell.
+Revision field 0x06 of the metal-only trial: bit 1 moves to its high tie cell.
 
 --- a/rtl/flm_stats.v
 +++ b/rtl/flm_stats.v
@@ -6,8 +6,8 @@ Revision field 0x01 of the metal-only trial: bit 1 moves to its low tie cell.
    wire [7:0] revision;
  
    flm_revision #(
--    .VALUE(8'h03)
-+    .VALUE(8'h01)
+-    .VALUE(8'h04)
++    .VALUE(8'h06)
    ) u_revision (
      .revision(revision)
    );

@@ -107,6 +107,7 @@ module flm #(
   wire [3:0]    mark_new;
   wire [27:0]   mark_addr_core;
   wire [3:0]    mark_held;
+  wire [3:0]    mark_event;
   wire [3:0]    overwrite_sync;
 
   flm_clock_mux u_rx_clk_mux0 (
@@ -172,6 +173,7 @@ module flm #(
     .mark_new      (mark_new[0]),
     .mark_addr_core(mark_addr_core[0 +: 7]),
     .mark_held     (mark_held[0]),
+    .mark_event    (mark_event[0]),
     .overwrite_sync(overwrite_sync[0])
   );
 
@@ -237,6 +239,7 @@ module flm #(
     .mark_new      (mark_new[1]),
     .mark_addr_core(mark_addr_core[7 +: 7]),
     .mark_held     (mark_held[1]),
+    .mark_event    (mark_event[1]),
     .overwrite_sync(overwrite_sync[1])
   );
 
@@ -302,6 +305,7 @@ module flm #(
     .mark_new      (mark_new[2]),
     .mark_addr_core(mark_addr_core[14 +: 7]),
     .mark_held     (mark_held[2]),
+    .mark_event    (mark_event[2]),
     .overwrite_sync(overwrite_sync[2])
   );
 
@@ -367,6 +371,7 @@ module flm #(
     .mark_new      (mark_new[3]),
     .mark_addr_core(mark_addr_core[21 +: 7]),
     .mark_held     (mark_held[3]),
+    .mark_event    (mark_event[3]),
     .overwrite_sync(overwrite_sync[3])
   );
 
@@ -491,6 +496,7 @@ module flm #(
   wire         pre_raw0;
   wire [9:0]   pre_seq0;
   wire         pre_numbered0;
+  wire [1:0]   pre_format0;
   wire         unit_enable0;
   wire         format_clk0;
   wire         mirror_clk0;
@@ -510,6 +516,7 @@ module flm #(
     .mark_new_a       (mark_new[0]),
     .mark_addr_a      (mark_addr_core[0 +: 7]),
     .mark_held_a      (mark_held[0]),
+    .mark_event_a     (mark_event[0]),
     .overwrite_a      (overwrite_sync[0]),
     .rd_data_a        (rd_data[0 +: 256]),
     .rptr_a           (rptr[0 +: 7]),
@@ -517,6 +524,7 @@ module flm #(
     .mark_new_b       (mark_new[1]),
     .mark_addr_b      (mark_addr_core[7 +: 7]),
     .mark_held_b      (mark_held[1]),
+    .mark_event_b     (mark_event[1]),
     .overwrite_b      (overwrite_sync[1]),
     .rd_data_b        (rd_data[256 +: 256]),
     .rptr_b           (rptr[7 +: 7]),
@@ -590,6 +598,7 @@ module flm #(
     .pre_status_valid(pre_status_valid0),
     .pre_good        (pre_good0),
     .pre_raw         (pre_raw0),
+    .pre_format      (pre_format0),
     .pre_seq         (pre_seq0),
     .pre_numbered    (pre_numbered0),
     .st_valid        (st_valid[0]),
@@ -614,6 +623,7 @@ module flm #(
     .pre_valid  (pre_status_valid0),
     .pre_seq    (pre_seq0),
     .pre_numbered(pre_numbered0),
+    .pre_format (pre_format0),
     .st_valid   (st_valid[0]),
     .st_raw     (st_raw[0]),
     .st_good    (st_good[0]),
@@ -686,6 +696,7 @@ module flm #(
   wire         pre_raw1;
   wire [9:0]   pre_seq1;
   wire         pre_numbered1;
+  wire [1:0]   pre_format1;
   wire         unit_enable1;
   wire         format_clk1;
   wire         mirror_clk1;
@@ -704,6 +715,7 @@ module flm #(
     .mark_new_a       (mark_new[2]),
     .mark_addr_a      (mark_addr_core[14 +: 7]),
     .mark_held_a      (mark_held[2]),
+    .mark_event_a     (mark_event[2]),
     .overwrite_a      (overwrite_sync[2]),
     .rd_data_a        (rd_data[512 +: 256]),
     .rptr_a           (rptr[14 +: 7]),
@@ -711,6 +723,7 @@ module flm #(
     .mark_new_b       (mark_new[3]),
     .mark_addr_b      (mark_addr_core[21 +: 7]),
     .mark_held_b      (mark_held[3]),
+    .mark_event_b     (mark_event[3]),
     .overwrite_b      (overwrite_sync[3]),
     .rd_data_b        (rd_data[768 +: 256]),
     .rptr_b           (rptr[21 +: 7]),
@@ -782,6 +795,7 @@ module flm #(
     .pre_status_valid(pre_status_valid1),
     .pre_good        (pre_good1),
     .pre_raw         (pre_raw1),
+    .pre_format      (pre_format1),
     .pre_seq         (pre_seq1),
     .pre_numbered    (pre_numbered1),
     .st_valid        (st_valid[1]),
@@ -806,6 +820,7 @@ module flm #(
     .pre_valid  (pre_status_valid1),
     .pre_seq    (pre_seq1),
     .pre_numbered(pre_numbered1),
+    .pre_format (pre_format1),
     .st_valid   (st_valid[1]),
     .st_raw     (st_raw[1]),
     .st_good    (st_good[1]),

@@ -13,7 +13,8 @@ module flm_clock_mux (
     .A(select)
   );
 
-  // Constraints name this instance's output pin as the generated clock source
+  // Both clocks propagate through this cell. The clock tree scripts find it by name and
+  // buffer its core clock input.
   AO22x2_ASAP7_75t_R u_mux (
     .Y (clk_out),
     .A1(clk0),

@@ -1,9 +1,10 @@
 // Deskew of one direction (modules A and B) into 512-bit core beats.
-// Each module keeps its own read pointer. When both modules have reported a new start-of-flit marker,
-// both pointers move to their marker addresses, and from then on a flit leaves as four beats whenever
-// both buffers hold four more words, so the same flit is read from both buffers whatever the skew.
-// Skew, a missing marker and overrun are judged on registered fill levels and acted on only between
-// flits, so the beat stream always carries whole flits.
+// Each module keeps its own read pointer. The markers of each module wait in arrival order for their
+// partners, and when both modules have one waiting, both pointers move to the oldest marker
+// addresses. From then on a flit leaves as four beats whenever both buffers hold four more words, so
+// the same flit is read from both buffers whatever the skew. Skew, a missing marker and overrun are
+// judged on registered fill levels and acted on only between flits, so the beat stream always
+// carries whole flits.
 module flm_deskew (
   input              core_clk,
   input              core_rst,
@@ -13,6 +14,7 @@ module flm_deskew (
   input              mark_new_a,
   input  [6:0]       mark_addr_a,
   input              mark_held_a,
+  input              mark_event_a,
   input              overwrite_a,
   input  [255:0]     rd_data_a,
   output reg [6:0]   rptr_a,
@@ -20,6 +22,7 @@ module flm_deskew (
   input              mark_new_b,
   input  [6:0]       mark_addr_b,
   input              mark_held_b,
+  input              mark_event_b,
   input              overwrite_b,
   input  [255:0]     rd_data_b,
   output reg [6:0]   rptr_b,
@@ -68,6 +71,12 @@ module flm_deskew (
   reg [6:0] since_a;
   reg [6:0] since_b;
   reg since_a_ahead;
+  reg pending_a;
+  reg pending_b;
+  reg [6:0] wait_addr_a;
+  reg [6:0] wait_addr_b;
+  wire [6:0] since_base_a = pending_a ? wait_addr_a : mark_addr_a;
+  wire [6:0] since_base_b = pending_b ? wait_addr_b : mark_addr_b;
   wire [6:0] a_minus_b = avail_a - avail_b;
   wire [6:0] b_minus_a = avail_b - avail_a;
   wire [6:0] since_a_minus_b = since_a - since_b;
@@ -87,8 +96,8 @@ module flm_deskew (
         skew_now <= b_minus_a;
       else
         skew_now <= a_minus_b;
-      since_a <= wptr_a - mark_addr_a;
-      since_b <= wptr_b - mark_addr_b;
+      since_a <= wptr_a - since_base_a;
+      since_b <= wptr_b - since_base_b;
       since_a_ahead <= since_a_minus_b < 7'd64;
     end
   end
@@ -110,20 +119,27 @@ module flm_deskew (
   // appears again.
   wire [4:0] lag_flits = since_a_ahead ? since_b[6:2] : since_a[6:2];
 
+  // Restore allowed
+  // A core reset leaves the markers in the front ends, but they can be restored from only if they
+  // are the pair that the direction was last aligned on. So this flag outlasts the core reset and
+  // clears on a reset of either module, on any new marker, even one that arrives while the core is
+  // held, and on a skew error.
+  reg pair_held;
+  wire pair_kept = pair_held && !mark_event_a && !mark_event_b;
+
   // Decisions
   reg [1:0] read_beat;
-  reg pending_a;
-  reg pending_b;
   reg restoring;
   reg advancing;
   wire hold_any = rx_hold_a || rx_hold_b;
   wire idle = !rd_en;
   wire idle_reset = idle && (hold_any || !startup_done);
   wire restore_now = idle_reset && restore_point && !hold_any && mark_held_a && mark_held_b
-                     && !pending_a && !pending_b && !mark_new_a && !mark_new_b;
+                     && pair_kept && !pending_a && !pending_b && !mark_new_a && !mark_new_b;
   wire idle_run = idle && !hold_any && startup_done;
-  wire restore_step = idle_run && restoring;
-  wire advance_now = idle_run && advancing;
+  wire restore_abort = (restoring || (advancing && !aligned)) && !pair_kept;
+  wire restore_step = idle_run && restoring && pair_kept;
+  wire advance_now = idle_run && advancing && (aligned || pair_kept);
   wire idle_free = idle_run && !restoring && !advancing;
   wire align_now = idle_free && pending_a && pending_b;
   wire track_now = idle_free && !align_now && (!aligned || pending_a || pending_b);
@@ -135,8 +151,23 @@ module flm_deskew (
   wire stop_request = hold_any || pending_a || pending_b || skew_over || overrun_level;
   wire continue_read = last_beat && aligned && levels_valid && !stop_request && more_a && more_b;
   wire restore_done = advance_now && !aligned;
-  wire missing_a = startup_done && !hold_any && pending_a && !pending_b && since_a > 7'd22;
-  wire missing_b = startup_done && !hold_any && pending_b && !pending_a && since_b > 7'd22;
+  reg queue_moved;
+  wire missing_a = startup_done && !hold_any && !queue_moved && pending_a && !pending_b && since_a > 7'd22;
+  wire missing_b = startup_done && !hold_any && !queue_moved && pending_b && !pending_a && since_b > 7'd22;
+
+  // Marker queues
+  reg second_a;
+  reg second_b;
+  reg [6:0] second_addr_a;
+  reg [6:0] second_addr_b;
+  wire pop_a = align_now || missing_a;
+  wire pop_b = align_now || missing_b;
+  wire fill_first_a = mark_new_a && (pop_a ? !second_a : !pending_a);
+  wire fill_first_b = mark_new_b && (pop_b ? !second_b : !pending_b);
+  wire fill_second_a = mark_new_a && (second_a || (pending_a && !pop_a));
+  wire fill_second_b = mark_new_b && (second_b || (pending_b && !pop_b));
+  wire shift_a = second_a && (pop_a || mark_new_a);
+  wire shift_b = second_b && (pop_b || mark_new_b);
 
   // Read pointers and alignment
   wire [4:0] advance_base_a = aligned ? rptr_a[6:2] : mark_addr_a[6:2];
@@ -160,12 +191,16 @@ module flm_deskew (
       skew_words <= 5'd0;
       pending_a <= 1'b0;
       pending_b <= 1'b0;
+      second_a <= 1'b0;
+      second_b <= 1'b0;
+      queue_moved <= 1'b0;
       realign <= 1'b0;
       skew_error <= 1'b0;
       missing_marker <= 1'b0;
       overrun <= 1'b0;
     end else begin
       realign <= align_now || restore_done;
+      queue_moved <= pop_a || pop_b;
       skew_error <= skew_stop;
       missing_marker <= missing_a || missing_b;
       overrun <= overrun_now;
@@ -205,6 +240,11 @@ module flm_deskew (
         rptr_b <= wptr_b;
       end
 
+      if (restore_abort) begin
+        restoring <= 1'b0;
+        advancing <= 1'b0;
+      end
+
       if (advance_now) begin
         advancing <= 1'b0;
         aligned <= 1'b1;
@@ -218,8 +258,8 @@ module flm_deskew (
       // New markers on both modules
       if (align_now) begin
         aligned <= 1'b1;
-        rptr_a <= mark_addr_a;
-        rptr_b <= mark_addr_b;
+        rptr_a <= wait_addr_a;
+        rptr_b <= wait_addr_b;
         check_wait <= 2'd2;
       end
 
@@ -248,20 +288,41 @@ module flm_deskew (
         read_beat <= 2'd0;
       end
 
-      // Markers waiting for their partner
-      if (align_now || missing_a)
-        pending_a <= 1'b0;
-      if (align_now || missing_b)
-        pending_b <= 1'b0;
-      if (mark_new_a)
-        pending_a <= 1'b1;
-      if (mark_new_b)
-        pending_b <= 1'b1;
+      // Markers waiting for their partner, at most two a module, oldest first
+      pending_a <= mark_new_a || (pop_a ? second_a : pending_a);
+      pending_b <= mark_new_b || (pop_b ? second_b : pending_b);
+      second_a <= fill_second_a || (second_a && !pop_a && !mark_new_a);
+      second_b <= fill_second_b || (second_b && !pop_b && !mark_new_b);
       if (hold_any) begin
         pending_a <= 1'b0;
         pending_b <= 1'b0;
+        second_a <= 1'b0;
+        second_b <= 1'b0;
       end
     end
+  end
+
+  // Marker addresses. A third marker, beyond the documented limits, pushes out the oldest.
+  always @(posedge core_clk) begin
+    if (shift_a)
+      wait_addr_a <= second_addr_a;
+    else if (fill_first_a)
+      wait_addr_a <= mark_addr_a;
+    if (fill_second_a)
+      second_addr_a <= mark_addr_a;
+    if (shift_b)
+      wait_addr_b <= second_addr_b;
+    else if (fill_first_b)
+      wait_addr_b <= mark_addr_b;
+    if (fill_second_b)
+      second_addr_b <= mark_addr_b;
+  end
+
+  always @(posedge core_clk) begin
+    if (hold_any || mark_event_a || mark_event_b || skew_stop)
+      pair_held <= 1'b0;
+    else if (align_now && !core_rst && !second_a && !second_b && !mark_new_a && !mark_new_b)
+      pair_held <= 1'b1;
   end
 
   // Beat stream

@@ -25,6 +25,7 @@ module flm_elastic_buffer (
   output reg       mark_new,
   output reg [6:0] mark_addr_core,
   output           mark_held,
+  output           mark_event,
   output           overwrite_sync
 );
 
@@ -145,14 +146,27 @@ module flm_elastic_buffer (
   wire settled = settle_count == 2'd3;
   wire toggle_change = mark_state[0] ^ toggle_seen;
 
+  // The marker state keeps running through a core reset, so that the deskew learns of every
+  // marker that arrives while the core is held
   flm_sync #(.WIDTH(2)) u_mark_sync (
     .clk(core_clk),
-    .rst(sync_rst),
+    .rst(rx_hold),
     .d  ({mark_seen, mark_toggle}),
     .q  (mark_state)
   );
 
   assign mark_held = mark_state[1];
+
+  reg toggle_last;
+
+  always @(posedge core_clk) begin
+    if (rx_hold)
+      toggle_last <= 1'b0;
+    else
+      toggle_last <= mark_state[0];
+  end
+
+  assign mark_event = mark_state[0] ^ toggle_last;
 
   always @(posedge core_clk) begin
     if (sync_rst) begin

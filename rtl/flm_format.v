@@ -25,6 +25,7 @@ module flm_format (
   output             pre_status_valid,
   output             pre_good,
   output             pre_raw,
+  output       [1:0] pre_format,
   output reg   [9:0] pre_seq,
   output reg         pre_numbered,
 
@@ -270,6 +271,7 @@ module flm_format (
 
   assign pre_status_valid = valid_2;
   assign pre_raw = format_2 == FORMAT_RAW;
+  assign pre_format = format_2;
   assign pre_good = pre_raw | crc_good;
 
   reg [31:0] count_q;

@@ -72,8 +72,9 @@ module flm_reg_port (
   end
 
   // The core holds cross_rdata from before its acknowledge rises until the request falls
+  // Read data clears with the acknowledge pulse on a reset edge
   always @(posedge clk) begin
-    if (finish) begin
+    if (finish & ~rst) begin
       reg_rdata <= cross_rdata;
     end else begin
       reg_rdata <= 32'd0;

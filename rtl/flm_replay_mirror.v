@@ -1,5 +1,6 @@
 // Replay mirror: keeps the last 128 good flits by sequence number and compares each
-// go-back-N replay beat for beat with the stored original. A delay line brings beat 0
+// go-back-N replay beat for beat with the stored original, leaving out the fields that a
+// transmitter regenerates in a replay (sequence field, explicit flag and CRC). A delay line brings beat 0
 // to the macros six cycles after the deskew, in the cycle the flit's status is registered.
 // The slot lookup runs a cycle earlier on the number the flit gets if its CRC is good,
 // so the decision only qualifies that lookup with the status. Unnumbered flits are
@@ -19,6 +20,7 @@ module flm_replay_mirror (
   input              pre_valid,
   input        [9:0] pre_seq,
   input              pre_numbered,
+  input        [1:0] pre_format,
   input              st_valid,
   input              st_raw,
   input              st_good,
@@ -116,6 +118,7 @@ module flm_replay_mirror (
   reg [4:0] action_class;
   reg [9:0] action_seq;
   reg [31:0] action_count;
+  reg  [1:0] action_format;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -133,6 +136,7 @@ module flm_replay_mirror (
       action_class <= {take_outside, take_store, take_compare, take_original, accept};
       action_seq <= look_seq;
       action_count <= st_count;
+      action_format <= pre_format;
     end
   end
 
@@ -274,6 +278,40 @@ module flm_replay_mirror (
     end
   endgenerate
 
+  // Fields left out of the compare, by the replay's format and the beat at the macros.
+  // A replay regenerates its sequence field, explicit flag and CRC fields, so only these differ
+  // from the original in an honest replay.
+  localparam [1:0] FORMAT_START_HEADER = 2'd1;
+  localparam [1:0] FORMAT_END_HEADER = 2'd2;
+  localparam [1:0] FORMAT_LATENCY = 2'd3;
+
+  wire [1:0] access_format = st_valid ? pre_format : action_format;
+  wire [1:0] access_index = stage_index[6];
+  reg        skip_start_header;
+  reg        skip_end_header;
+  reg        skip_standard_crc;
+  reg        skip_latency_crc;
+  reg [511:0] compare_mask;
+
+  always @(posedge clk) begin
+    skip_start_header <= access_index == 2'd0 && (access_format == FORMAT_START_HEADER || access_format == FORMAT_LATENCY);
+    skip_end_header <= access_index == 2'd3 && access_format == FORMAT_END_HEADER;
+    skip_standard_crc <= access_index == 2'd3 && (access_format == FORMAT_START_HEADER || access_format == FORMAT_END_HEADER);
+    skip_latency_crc <= access_index[0] && access_format == FORMAT_LATENCY;
+  end
+
+  always @(*) begin
+    compare_mask = {512{1'b1}};
+    if (skip_start_header)
+      compare_mask[10:0] = 11'd0;
+    if (skip_end_header)
+      compare_mask[362:352] = 11'd0;
+    if (skip_standard_crc)
+      compare_mask[495:464] = 32'd0;
+    if (skip_latency_crc)
+      compare_mask[511:496] = 16'd0;
+  end
+
   // Compare, reduced to bytes after the macro output and to columns a cycle later
   reg        compare_1;
   reg  [3:0] compare_bank;
@@ -284,7 +322,7 @@ module flm_replay_mirror (
 
   // One bank select per column keeps the load on each select register local
   wire [511:0] stored_beat;
-  wire [511:0] beat_difference = stored_beat ^ stage_data[7];
+  wire [511:0] beat_difference = (stored_beat ^ stage_data[7]) & compare_mask;
 
   generate
     for (column = 0; column < 4; column = column + 1) begin : g_select

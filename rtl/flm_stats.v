@@ -255,7 +255,7 @@ module flm_stats #(
   wire [7:0] revision;
 
   flm_revision #(
-    .VALUE(8'h03)
+    .VALUE(8'h04)
   ) u_revision (
     .revision(revision)
   );
