@@ -27,13 +27,13 @@ create_clock -name cfg_clk -period 10000.0000 [get_ports {cfg_clk}]
 set_clock_uncertainty -setup 300.0000 cfg_clk
 set_clock_uncertainty -hold 8.0000 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
-set_input_delay 154.043 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {\
+set_input_delay 162.996 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {\
     evt_ready {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]}\
     {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]}\
     {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}\
   }]
-set_input_delay 521.729 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {evt_ready}]
-set_input_delay 79.869 -clock [get_clocks {rx_clk0}] -min -add_delay [get_ports {\
+set_input_delay 531.675 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {evt_ready}]
+set_input_delay 84.311 -clock [get_clocks {rx_clk0}] -min -add_delay [get_ports {\
     {phy0_data[0]} {phy0_data[1]} {phy0_data[2]} {phy0_data[3]} {phy0_data[4]} {phy0_data[5]}\
     {phy0_data[6]} {phy0_data[7]} {phy0_data[8]} {phy0_data[9]} {phy0_data[10]} {phy0_data[11]}\
     {phy0_data[12]} {phy0_data[13]} {phy0_data[14]} {phy0_data[15]} {phy0_data[16]} {phy0_data[17]}\
@@ -78,7 +78,7 @@ set_input_delay 79.869 -clock [get_clocks {rx_clk0}] -min -add_delay [get_ports 
     {phy0_data[246]} {phy0_data[247]} {phy0_data[248]} {phy0_data[249]} {phy0_data[250]} {phy0_data[251]}\
     {phy0_data[252]} {phy0_data[253]} {phy0_data[254]} {phy0_data[255]} phy0_sof phy0_valid\
   }]
-set_input_delay 446.043 -clock [get_clocks {rx_clk0}] -max -add_delay [get_ports {\
+set_input_delay 450.804 -clock [get_clocks {rx_clk0}] -max -add_delay [get_ports {\
     {phy0_data[0]} {phy0_data[1]} {phy0_data[2]} {phy0_data[3]} {phy0_data[4]} {phy0_data[5]}\
     {phy0_data[6]} {phy0_data[7]} {phy0_data[8]} {phy0_data[9]} {phy0_data[10]} {phy0_data[11]}\
     {phy0_data[12]} {phy0_data[13]} {phy0_data[14]} {phy0_data[15]} {phy0_data[16]} {phy0_data[17]}\
@@ -123,7 +123,7 @@ set_input_delay 446.043 -clock [get_clocks {rx_clk0}] -max -add_delay [get_ports
     {phy0_data[246]} {phy0_data[247]} {phy0_data[248]} {phy0_data[249]} {phy0_data[250]} {phy0_data[251]}\
     {phy0_data[252]} {phy0_data[253]} {phy0_data[254]} {phy0_data[255]} phy0_sof phy0_valid\
   }]
-set_input_delay 79.347 -clock [get_clocks {rx_clk1}] -min -add_delay [get_ports {\
+set_input_delay 79.562 -clock [get_clocks {rx_clk1}] -min -add_delay [get_ports {\
     {phy1_data[0]} {phy1_data[1]} {phy1_data[2]} {phy1_data[3]} {phy1_data[4]} {phy1_data[5]}\
     {phy1_data[6]} {phy1_data[7]} {phy1_data[8]} {phy1_data[9]} {phy1_data[10]} {phy1_data[11]}\
     {phy1_data[12]} {phy1_data[13]} {phy1_data[14]} {phy1_data[15]} {phy1_data[16]} {phy1_data[17]}\
@@ -168,7 +168,7 @@ set_input_delay 79.347 -clock [get_clocks {rx_clk1}] -min -add_delay [get_ports 
     {phy1_data[246]} {phy1_data[247]} {phy1_data[248]} {phy1_data[249]} {phy1_data[250]} {phy1_data[251]}\
     {phy1_data[252]} {phy1_data[253]} {phy1_data[254]} {phy1_data[255]} phy1_sof phy1_valid\
   }]
-set_input_delay 444.862 -clock [get_clocks {rx_clk1}] -max -add_delay [get_ports {\
+set_input_delay 445.342 -clock [get_clocks {rx_clk1}] -max -add_delay [get_ports {\
     {phy1_data[0]} {phy1_data[1]} {phy1_data[2]} {phy1_data[3]} {phy1_data[4]} {phy1_data[5]}\
     {phy1_data[6]} {phy1_data[7]} {phy1_data[8]} {phy1_data[9]} {phy1_data[10]} {phy1_data[11]}\
     {phy1_data[12]} {phy1_data[13]} {phy1_data[14]} {phy1_data[15]} {phy1_data[16]} {phy1_data[17]}\
@@ -213,7 +213,7 @@ set_input_delay 444.862 -clock [get_clocks {rx_clk1}] -max -add_delay [get_ports
     {phy1_data[246]} {phy1_data[247]} {phy1_data[248]} {phy1_data[249]} {phy1_data[250]} {phy1_data[251]}\
     {phy1_data[252]} {phy1_data[253]} {phy1_data[254]} {phy1_data[255]} phy1_sof phy1_valid\
   }]
-set_input_delay 79.947 -clock [get_clocks {rx_clk2}] -min -add_delay [get_ports {\
+set_input_delay 79.650 -clock [get_clocks {rx_clk2}] -min -add_delay [get_ports {\
     {phy2_data[0]} {phy2_data[1]} {phy2_data[2]} {phy2_data[3]} {phy2_data[4]} {phy2_data[5]}\
     {phy2_data[6]} {phy2_data[7]} {phy2_data[8]} {phy2_data[9]} {phy2_data[10]} {phy2_data[11]}\
     {phy2_data[12]} {phy2_data[13]} {phy2_data[14]} {phy2_data[15]} {phy2_data[16]} {phy2_data[17]}\
@@ -258,7 +258,7 @@ set_input_delay 79.947 -clock [get_clocks {rx_clk2}] -min -add_delay [get_ports 
     {phy2_data[246]} {phy2_data[247]} {phy2_data[248]} {phy2_data[249]} {phy2_data[250]} {phy2_data[251]}\
     {phy2_data[252]} {phy2_data[253]} {phy2_data[254]} {phy2_data[255]} phy2_sof phy2_valid\
   }]
-set_input_delay 445.873 -clock [get_clocks {rx_clk2}] -max -add_delay [get_ports {\
+set_input_delay 445.445 -clock [get_clocks {rx_clk2}] -max -add_delay [get_ports {\
     {phy2_data[0]} {phy2_data[1]} {phy2_data[2]} {phy2_data[3]} {phy2_data[4]} {phy2_data[5]}\
     {phy2_data[6]} {phy2_data[7]} {phy2_data[8]} {phy2_data[9]} {phy2_data[10]} {phy2_data[11]}\
     {phy2_data[12]} {phy2_data[13]} {phy2_data[14]} {phy2_data[15]} {phy2_data[16]} {phy2_data[17]}\
@@ -303,7 +303,7 @@ set_input_delay 445.873 -clock [get_clocks {rx_clk2}] -max -add_delay [get_ports
     {phy2_data[246]} {phy2_data[247]} {phy2_data[248]} {phy2_data[249]} {phy2_data[250]} {phy2_data[251]}\
     {phy2_data[252]} {phy2_data[253]} {phy2_data[254]} {phy2_data[255]} phy2_sof phy2_valid\
   }]
-set_input_delay 88.561 -clock [get_clocks {rx_clk3}] -min -add_delay [get_ports {\
+set_input_delay 84.406 -clock [get_clocks {rx_clk3}] -min -add_delay [get_ports {\
     {phy3_data[0]} {phy3_data[1]} {phy3_data[2]} {phy3_data[3]} {phy3_data[4]} {phy3_data[5]}\
     {phy3_data[6]} {phy3_data[7]} {phy3_data[8]} {phy3_data[9]} {phy3_data[10]} {phy3_data[11]}\
     {phy3_data[12]} {phy3_data[13]} {phy3_data[14]} {phy3_data[15]} {phy3_data[16]} {phy3_data[17]}\
@@ -348,7 +348,7 @@ set_input_delay 88.561 -clock [get_clocks {rx_clk3}] -min -add_delay [get_ports 
     {phy3_data[246]} {phy3_data[247]} {phy3_data[248]} {phy3_data[249]} {phy3_data[250]} {phy3_data[251]}\
     {phy3_data[252]} {phy3_data[253]} {phy3_data[254]} {phy3_data[255]} phy3_sof phy3_valid\
   }]
-set_input_delay 455.970 -clock [get_clocks {rx_clk3}] -max -add_delay [get_ports {\
+set_input_delay 451.192 -clock [get_clocks {rx_clk3}] -max -add_delay [get_ports {\
     {phy3_data[0]} {phy3_data[1]} {phy3_data[2]} {phy3_data[3]} {phy3_data[4]} {phy3_data[5]}\
     {phy3_data[6]} {phy3_data[7]} {phy3_data[8]} {phy3_data[9]} {phy3_data[10]} {phy3_data[11]}\
     {phy3_data[12]} {phy3_data[13]} {phy3_data[14]} {phy3_data[15]} {phy3_data[16]} {phy3_data[17]}\
@@ -393,7 +393,7 @@ set_input_delay 455.970 -clock [get_clocks {rx_clk3}] -max -add_delay [get_ports
     {phy3_data[246]} {phy3_data[247]} {phy3_data[248]} {phy3_data[249]} {phy3_data[250]} {phy3_data[251]}\
     {phy3_data[252]} {phy3_data[253]} {phy3_data[254]} {phy3_data[255]} phy3_sof phy3_valid\
   }]
-set_input_delay 67.762 -clock [get_clocks {cfg_clk}] -min -add_delay [get_ports {\
+set_input_delay 71.667 -clock [get_clocks {cfg_clk}] -min -add_delay [get_ports {\
     {reg_addr[0]} {reg_addr[1]} {reg_addr[2]} {reg_addr[3]} {reg_addr[4]} {reg_addr[5]}\
     {reg_addr[6]} {reg_addr[7]} {reg_addr[8]} {reg_addr[9]} {reg_addr[10]} {reg_addr[11]}\
     {reg_addr[12]} {reg_addr[13]} {reg_addr[14]} {reg_addr[15]} reg_req {reg_wdata[0]}\
@@ -404,7 +404,7 @@ set_input_delay 67.762 -clock [get_clocks {cfg_clk}] -min -add_delay [get_ports 
     {reg_wdata[25]} {reg_wdata[26]} {reg_wdata[27]} {reg_wdata[28]} {reg_wdata[29]} {reg_wdata[30]}\
     {reg_wdata[31]} reg_write\
   }]
-set_input_delay 4579.496 -clock [get_clocks {cfg_clk}] -max -add_delay [get_ports {\
+set_input_delay 4583.911 -clock [get_clocks {cfg_clk}] -max -add_delay [get_ports {\
     {reg_addr[0]} {reg_addr[1]} {reg_addr[2]} {reg_addr[3]} {reg_addr[4]} {reg_addr[5]}\
     {reg_addr[6]} {reg_addr[7]} {reg_addr[8]} {reg_addr[9]} {reg_addr[10]} {reg_addr[11]}\
     {reg_addr[12]} {reg_addr[13]} {reg_addr[14]} {reg_addr[15]} reg_req {reg_wdata[0]}\
@@ -415,12 +415,12 @@ set_input_delay 4579.496 -clock [get_clocks {cfg_clk}] -max -add_delay [get_port
     {reg_wdata[25]} {reg_wdata[26]} {reg_wdata[27]} {reg_wdata[28]} {reg_wdata[29]} {reg_wdata[30]}\
     {reg_wdata[31]} reg_write\
   }]
-set_input_delay 2181.729 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
+set_input_delay 2191.675 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
     {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]}\
     {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]}\
     {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}\
   }]
-set_output_delay -154.043 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {\
+set_output_delay -162.996 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {\
     {evt_data[0]} {evt_data[1]} {evt_data[2]} {evt_data[3]} {evt_data[4]} {evt_data[5]}\
     {evt_data[6]} {evt_data[7]} {evt_data[8]} {evt_data[9]} {evt_data[10]} {evt_data[11]}\
     {evt_data[12]} {evt_data[13]} {evt_data[14]} {evt_data[15]} {evt_data[16]} {evt_data[17]}\
@@ -436,7 +436,7 @@ set_output_delay -154.043 -clock [get_clocks {core_clk}] -min -add_delay [get_po
     {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]}\
     {scan_out[13]} {scan_out[14]} {scan_out[15]}\
   }]
-set_output_delay 158.271 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
+set_output_delay 148.325 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
     {evt_data[0]} {evt_data[1]} {evt_data[2]} {evt_data[3]} {evt_data[4]} {evt_data[5]}\
     {evt_data[6]} {evt_data[7]} {evt_data[8]} {evt_data[9]} {evt_data[10]} {evt_data[11]}\
     {evt_data[12]} {evt_data[13]} {evt_data[14]} {evt_data[15]} {evt_data[16]} {evt_data[17]}\
@@ -449,7 +449,7 @@ set_output_delay 158.271 -clock [get_clocks {core_clk}] -max -add_delay [get_por
     {evt_data[54]} {evt_data[55]} {evt_data[56]} {evt_data[57]} {evt_data[58]} {evt_data[59]}\
     {evt_data[60]} {evt_data[61]} {evt_data[62]} {evt_data[63]} evt_valid\
   }]
-set_output_delay -67.762 -clock [get_clocks {cfg_clk}] -min -add_delay [get_ports {\
+set_output_delay -71.667 -clock [get_clocks {cfg_clk}] -min -add_delay [get_ports {\
     reg_ack {reg_rdata[0]} {reg_rdata[1]} {reg_rdata[2]} {reg_rdata[3]} {reg_rdata[4]}\
     {reg_rdata[5]} {reg_rdata[6]} {reg_rdata[7]} {reg_rdata[8]} {reg_rdata[9]} {reg_rdata[10]}\
     {reg_rdata[11]} {reg_rdata[12]} {reg_rdata[13]} {reg_rdata[14]} {reg_rdata[15]} {reg_rdata[16]}\
@@ -457,7 +457,7 @@ set_output_delay -67.762 -clock [get_clocks {cfg_clk}] -min -add_delay [get_port
     {reg_rdata[23]} {reg_rdata[24]} {reg_rdata[25]} {reg_rdata[26]} {reg_rdata[27]} {reg_rdata[28]}\
     {reg_rdata[29]} {reg_rdata[30]} {reg_rdata[31]}\
   }]
-set_output_delay 4420.504 -clock [get_clocks {cfg_clk}] -max -add_delay [get_ports {\
+set_output_delay 4416.089 -clock [get_clocks {cfg_clk}] -max -add_delay [get_ports {\
     reg_ack {reg_rdata[0]} {reg_rdata[1]} {reg_rdata[2]} {reg_rdata[3]} {reg_rdata[4]}\
     {reg_rdata[5]} {reg_rdata[6]} {reg_rdata[7]} {reg_rdata[8]} {reg_rdata[9]} {reg_rdata[10]}\
     {reg_rdata[11]} {reg_rdata[12]} {reg_rdata[13]} {reg_rdata[14]} {reg_rdata[15]} {reg_rdata[16]}\
@@ -465,7 +465,7 @@ set_output_delay 4420.504 -clock [get_clocks {cfg_clk}] -max -add_delay [get_por
     {reg_rdata[23]} {reg_rdata[24]} {reg_rdata[25]} {reg_rdata[26]} {reg_rdata[27]} {reg_rdata[28]}\
     {reg_rdata[29]} {reg_rdata[30]} {reg_rdata[31]}\
   }]
-set_output_delay 1818.271 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
+set_output_delay 1808.325 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {\
     {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]}\
     {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]}\
     {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}\

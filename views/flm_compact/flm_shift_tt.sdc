@@ -7,7 +7,7 @@ create_clock -name shift_clk -period 5000.0000 [get_ports {core_clk}]
 set_clock_uncertainty -setup 150.0000 shift_clk
 set_clock_uncertainty -hold 8.0000 shift_clk
 set_propagated_clock [get_clocks {shift_clk}]
-set_input_delay 205.042 -clock [get_clocks {shift_clk}] -min -add_delay [get_ports {\
+set_input_delay 208.779 -clock [get_clocks {shift_clk}] -min -add_delay [get_ports {\
     cfg_clk cfg_rst_n core_rst_n evt_ready {phy0_data[0]} {phy0_data[1]}\
     {phy0_data[2]} {phy0_data[3]} {phy0_data[4]} {phy0_data[5]} {phy0_data[6]} {phy0_data[7]}\
     {phy0_data[8]} {phy0_data[9]} {phy0_data[10]} {phy0_data[11]} {phy0_data[12]} {phy0_data[13]}\
@@ -194,7 +194,7 @@ set_input_delay 205.042 -clock [get_clocks {shift_clk}] -min -add_delay [get_por
     {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]}\
     {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}\
   }]
-set_input_delay 2241.661 -clock [get_clocks {shift_clk}] -max -add_delay [get_ports {\
+set_input_delay 2245.390 -clock [get_clocks {shift_clk}] -max -add_delay [get_ports {\
     cfg_clk cfg_rst_n core_rst_n evt_ready {phy0_data[0]} {phy0_data[1]}\
     {phy0_data[2]} {phy0_data[3]} {phy0_data[4]} {phy0_data[5]} {phy0_data[6]} {phy0_data[7]}\
     {phy0_data[8]} {phy0_data[9]} {phy0_data[10]} {phy0_data[11]} {phy0_data[12]} {phy0_data[13]}\
@@ -381,7 +381,7 @@ set_input_delay 2241.661 -clock [get_clocks {shift_clk}] -max -add_delay [get_po
     {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]}\
     {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}\
   }]
-set_output_delay -205.042 -clock [get_clocks {shift_clk}] -min -add_delay [get_ports {\
+set_output_delay -208.779 -clock [get_clocks {shift_clk}] -min -add_delay [get_ports {\
     {evt_data[0]} {evt_data[1]} {evt_data[2]} {evt_data[3]} {evt_data[4]} {evt_data[5]}\
     {evt_data[6]} {evt_data[7]} {evt_data[8]} {evt_data[9]} {evt_data[10]} {evt_data[11]}\
     {evt_data[12]} {evt_data[13]} {evt_data[14]} {evt_data[15]} {evt_data[16]} {evt_data[17]}\
@@ -402,7 +402,7 @@ set_output_delay -205.042 -clock [get_clocks {shift_clk}] -min -add_delay [get_p
     {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]}\
     {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}\
   }]
-set_output_delay 1758.339 -clock [get_clocks {shift_clk}] -max -add_delay [get_ports {\
+set_output_delay 1754.610 -clock [get_clocks {shift_clk}] -max -add_delay [get_ports {\
     {evt_data[0]} {evt_data[1]} {evt_data[2]} {evt_data[3]} {evt_data[4]} {evt_data[5]}\
     {evt_data[6]} {evt_data[7]} {evt_data[8]} {evt_data[9]} {evt_data[10]} {evt_data[11]}\
     {evt_data[12]} {evt_data[13]} {evt_data[14]} {evt_data[15]} {evt_data[16]} {evt_data[17]}\
