@@ -197,7 +197,8 @@ is release 1.3, revision 0x03 with ID 0x464C4D03. The 1.6 GHz grade is revision 
 interface document gives. Releases 1.4 to 1.6 built it as revision 0x03. Each grade has its own
 layout and views. Only ``core_clk`` differs (678 and 625 ps), and with it the event port's
 budgets, which count from the core period. At 625 ps the 340 ps outside leaves the block 266 ps
-on each side of the event pins. A part that reads revision 0x03 may be of either grade, so the
+on each side of the event pins, and on the release 1.7 layout the worst event paths keep
++16.3 ps (``evt_ready`` in) and +56.6 ps (``evt_data`` out) at SS. A part that reads revision 0x03 may be of either grade, so the
 chip must record which layout it holds, and software must not raise ``core_clk`` above
 1.475 GHz on a part built from release 1.3. The timing models of one grade must not be used with
 the other's layout.
@@ -243,9 +244,10 @@ grid from the block's lower left corner. The views of one configuration must nev
 the other's layout: the outlines differ, and so do the clock arrivals that the timing models
 and the hand-off constraints carry.
 
-The derivative's figures are in the README's Release 1.6 section and in run records 29 and 30.
+The derivative's figures are in the README's Release 1.7 section and in run record 31, and
+those of its first layouts in run records 29 and 30.
 Its macro clock gates are padded to 21.5 ps ahead of the latest register, against 15 ps in the
-grade, so its macros see their edge a little earlier. Power and drop, from release 1.6's record
+grade, so its macros see their edge a little earlier. Power and drop, from release 1.7's record
 run at TT:
 
 .. list-table::
@@ -257,24 +259,24 @@ run at TT:
      - ``flm_compact``
      - Source
    * - Whole block, sign-off workload
-     - 122.63 mW
-     - 122.64 mW
+     - 122.76 mW
+     - 123.34 mW
      - sign-off power check
    * - of which in the 40 macros
+     - 102.71 mW
      - 102.72 mW
-     - 102.70 mW
      - sign-off power check
    * - Standard cells, full load (busy window)
-     - 96.63 mW
-     - 97.82 mW
+     - 97.20 mW
+     - 99.08 mW
      - own idle power check
    * - Standard cells, idle
-     - 10.82 mW (11.19%)
-     - 10.78 mW (11.02%)
+     - 10.92 mW (11.23%)
+     - 11.37 mW (11.47%)
      - own idle power check
    * - Static IR drop, VDD / VSS
-     - 0.93% / 0.56%
-     - 0.56% / 0.80%
+     - 0.77% / 0.63%
+     - 0.63% / 0.55%
      - sign-off drop check
 
 The macros' figures rest on the kit's typical-only views, as in the grade, and are estimates.

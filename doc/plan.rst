@@ -185,13 +185,12 @@ module, by every new marker and by a skew error. The marker toggles are followed
 reset for this, so a marker that arrives while the core is held also clears the flag. The deskew
 first counts 32 cycles, which covers the round trip of its cleared read pointer to the front ends
 and of their overwrite levels back, and keeps its read pointers on the write pointers meanwhile.
-If the flag is still set, both modules hold a marker and neither has a new one, it takes ``since[m] = wptr_sync[m] - mark_addr[m]`` (mod 128) and picks the lagging module as
-the one whose ``since`` is smaller in a signed comparison of the two, because a marker held for
-a long time can have wrapped at 128 in one module and not yet in the other. With
+If the flag is still set, both modules hold a marker and neither has a new one, it takes
+``since[m] = wptr_sync[m] - mark_addr[m]`` (mod 128) and picks the lagging module as the one
+whose ``since`` is smaller in a signed comparison of the two, because a marker held for a long
+time can have wrapped at 128 in one module and not yet in the other. With
 ``k = since[lagging] >> 2`` it sets ``rptr[m] = mark_addr[m] + 4k`` and is aligned again
-33 cycles after the core leaves reset, with a realign pulse that empties the mirror. A marker
-that arrives before the restore is complete stops it, and the direction waits for new markers on
-both modules, as it does whenever the flag is clear.
+33 cycles after the core leaves reset, with a realign pulse that empties the mirror.
 
 That is the lagging module's last flit boundary. The flit that the module is still writing
 there began after the reset, so no flit delivered before the reset appears again, while the
@@ -199,6 +198,9 @@ flits that arrived during the reset and the wait are skipped. For example, with 
 at 0, module A at 86 words and module B at 83, k is 20 and both pointers restart at word 80,
 the flit that module B is still writing. As 128 is a multiple of 4, the wrap of ``since``
 keeps the result on a flit boundary even for a marker older than the buffer.
+
+A marker that arrives before the restore is complete stops it, and the direction then waits for
+new markers on both modules, as it does whenever the flag is clear.
 
 
 Core pipeline

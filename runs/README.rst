@@ -331,3 +331,14 @@ clocks are ideal. Areas are standard cells and macros as the flow reports them.
      - 0 router, 0 drc
      - 53,014 / 53,067
      - `Release 1.6 <30_release.rst>`_
+   * - 31
+     - fa5aa73 (Release 1.7), a fresh clone's build of both configurations at 6 threads; a
+       first clone of 8e946d0 with the same layouts failed the faults check
+     - GDS, views, full sign-off of each with ``--record``, then ``--release``
+     - +16.3 / +12.1
+     - 0
+     - +13.5 / +10.9 (FF)
+     - not read
+     - 0 router, 0 drc
+     - 53,516 / 53,687
+     - `Release 1.7 <31_release.rst>`_
