@@ -71,8 +71,8 @@ Layouts
 
 Both layouts come from one synthesis (81,089 cells in its report, against 80,648 in release
 1.6) in one ``make signoff`` of a fresh clone of fa5aa73 at 6 threads, side by side. Their final
-DEFs are byte-identical to those of a first fresh clone of 8e946d0, whose record run failed
-only on the faults check (below). The routed ECO and the clock stage were at work in both::
+DEFs are byte-identical to those of a first fresh clone of 8e946d0, whose record run is
+described below. The routed ECO and the clock stage were at work in both::
 
    flm_1600:    hold eco: 17 changes, 2 pads, 0 ends still under 13 ps
                 routed eco: 17 cells changed, 45 nets routed again
@@ -83,7 +83,9 @@ only on the faults check (below). The routed ECO and the clock stage were at wor
 
 Both abstracts are byte-identical to release 1.6's, so the pins did not move.
 
-Hold cells by endpoint class, from ``make closure_report`` at FF on each final layout:
+Hold cells by endpoint class, from ``make closure_report`` at FF, run on the final layouts of
+the 8e946d0 clone (byte-identical to this run's). The README's pictures were drawn there too,
+with ``make layout_doc``:
 
 ====================  =============  ============
 Class                 ``flm_1600``   compact
