@@ -300,8 +300,9 @@ clears only its own domain.
      - Notes
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - ``core_clk`` must run during the reset. A register access in progress waits for it.
-       The recorder should ignore the event port while ``core_rst_n`` is low.
+     - ``core_clk`` must run during the reset. A register access that the core has not yet
+       answered waits for it. The recorder should ignore the event port while ``core_rst_n`` is
+       low.
    * - ``rx_rst_n{m}``
      - 16 ``rx_clk{m}`` cycles
      - ``rx_clk{m}`` and ``core_clk`` must run. Takes module m's direction out of service

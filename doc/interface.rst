@@ -229,7 +229,7 @@ the first 60 ns after the rise. A
 request raised while ``core_rst_n`` is low waits for the core as well.
 
 Addresses are 32-bit word addresses. An unmapped address reads 0, ignores writes and is
-acknowledged. Reserved bits read 0 and ignore writes.
+acknowledged. Write-only registers read 0. Reserved bits read 0 and ignore writes.
 
 Example
 -------
@@ -418,7 +418,8 @@ is module 1 or 3.
      - DESKEW_STATUS
      - RO, W1C
      - 0
-     - [0] aligned, [12:8] skew in words at the last alignment, [16] module A overwrite
+     - [0] aligned, [12:8] skew at the last alignment (the difference of the words that the
+       two modules had written since their markers, at most 31), [16] module A overwrite
        seen, [17] module B overwrite seen (sticky, write 1 clears)
    * - 0x060 + 2c
      - COUNT_LO c
@@ -543,8 +544,8 @@ enabled matching entry exists and the flit is good or raw, or TRIG_CTRL[1] is se
 flit has a CRC error. Firing clears TRIG_CTRL[0], sets TRIG_STATUS, and sends a trigger event.
 Arming clears TRIG_STATUS[0]. The decision uses TRIG_CTRL as it stands two cycles after the
 flit's last beat left the deskew. A TRIG_CTRL write in that same cycle wins over the fire's
-clearing, so the flit still fires and TRIG_CTRL keeps the written value, and a re-arm is never
-lost.
+clearing. The flit still fires, TRIG_CTRL keeps the written value and TRIG_STATUS[0] shows the
+fire, so a re-arm is never lost.
 
 While the capture runs, every beat of every flit is written to entry {flit index, beat}, with the
 flit index counting 0 to 63 and wrapping (``wrapped`` is set at the first wrap). Writing 1 to
@@ -558,7 +559,8 @@ provided the trigger flit was captured whole. CAP_POST further flits are then wr
 capture is done once the last of them has ended. The fire comes three cycles after the trigger
 flit's last beat, so with flits back to back the next flit has already started, and it counts as
 the first post-trigger flit. With CAP_POST at 0 the trigger flit is the last one written, except
-that a flit already started is finished and written after it.
+that a flit already started is finished and written after it. A flit has started when its first
+beat has left the deskew by the cycle of the fire.
 
 A stop wins over every other change of the capture state in the same core cycle, but a beat that
 arrives in that cycle is still written. When it is a flit's last beat, the entry at the next
@@ -705,8 +707,8 @@ Where requests meet
        deskew after ``reg_ack``, and the order is free for flits in flight. FORMAT is latched
        with a flit's first beat, so a change never applies inside a flit.
    * - TRIG_CTRL written in the cycle of a fire
-     - The write wins. The flit fires and sends its record, and TRIG_CTRL holds the written
-       value, so a re-arm is kept.
+     - The write wins. The flit fires and sends its record, TRIG_CTRL holds the written value
+       and TRIG_STATUS[0] shows the fire, so a re-arm is kept.
    * - CAP_CTRL written while a flit is captured
      - The flit is dropped, and a new run starts at the next first beat. A write in the very
        cycle of a first beat still writes that beat to entry {next index, 0}, which after a
@@ -757,7 +759,9 @@ can still complete.
      - register transfer pending or in progress
      - Carried out on the reset state once the core has left reset and waited 63 cycles, then
        acknowledged once. A write that the core had done before the reset, but whose
-       acknowledge had not reached the cfg side, is thus done a second time.
+       acknowledge had not reached the cfg side, is thus done a second time. A transfer whose
+       acknowledge had reached the cfg side is acknowledged without the wait, also while
+       ``core_rst_n`` is low, and the reset clears what it wrote.
    * - ``core_rst_n``
      - first cycle after release
      - ``evt_valid`` is low. A direction realigns by itself (DESKEW_STATUS[0] is 1 from the

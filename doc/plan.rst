@@ -165,6 +165,8 @@ As a backstop, each front end raises ``overwrite`` when its own view of the dist
 raised before any unread word is overwritten. It crosses as a level and sets a sticky status bit.
 The read pointer jumps at alignment and overrun, and a synchronized sample of a jump can decode to
 any value, so the front end raises the flag only when two samples in a row show the condition.
+While the direction is out of alignment the read pointers follow the write pointers, so no
+overwrite is flagged.
 
 Occupancy
 ---------
@@ -352,8 +354,10 @@ arrival order:
 * a good flit with the explicit flag set takes H[9:0],
 * a good implied flit takes the previous flit's number plus one, if the previous flit had one,
 * a flit with a CRC error gets no number, and neither does an implied flit after a flit without
-  a number, nor the first flit after a core reset or a realignment unless it is good and
-  explicit.
+  a number, nor the first non-raw flit after a core reset or a realignment unless it is good and
+  explicit,
+* a raw flit leaves the numbering as it is, so an implied flit after it counts on from the last
+  non-raw flit.
 
 A number is never taken from a flit with a CRC error, and a good explicit flit restores the
 numbering. Without the first rule a bit error in flit 150's number field (read as 182) would pass
