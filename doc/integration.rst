@@ -200,8 +200,8 @@ budgets, which count from the core period. At 625 ps the 340 ps outside leaves t
 on each side of the event pins, and on the release 1.7 layout the worst event paths keep
 16.3 ps (``evt_ready`` in) and 56.6 ps (``evt_data`` out) of setup slack at SS. A part that
 reads revision 0x03 may be of either grade, so the chip must record which layout it holds, and
-software must not raise ``core_clk`` above 1.475 GHz on a part built from release 1.3. The timing models of one grade must not be used with
-the other's layout.
+software must not raise ``core_clk`` above 1.475 GHz on a part built from release 1.3. The
+timing models of one grade must not be used with the other's layout.
 
 
 Compact derivative

@@ -761,7 +761,7 @@ can still complete.
        acknowledged once. A write that the core had done before the reset, but whose
        acknowledge had not reached the cfg side, is thus done a second time. A transfer whose
        acknowledge had reached the cfg side is acknowledged without the wait, also while
-       ``core_rst_n`` is low, and the reset clears what it wrote.
+       ``core_rst_n`` is low, and for a write the reset clears what it wrote.
    * - ``core_rst_n``
      - first cycle after release
      - ``evt_valid`` is low. A direction realigns by itself (DESKEW_STATUS[0] is 1 from the

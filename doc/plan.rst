@@ -349,15 +349,13 @@ Sequence numbers and replay
 ===========================
 
 Numbers are 10 bits and compared modulo 1024. The format unit numbers the non-raw flits in
-arrival order:
+arrival order, and a raw flit leaves the numbering as it is:
 
 * a good flit with the explicit flag set takes H[9:0],
-* a good implied flit takes the previous flit's number plus one, if the previous flit had one,
-* a flit with a CRC error gets no number, and neither does an implied flit after a flit without
-  a number, nor the first non-raw flit after a core reset or a realignment unless it is good and
-  explicit,
-* a raw flit leaves the numbering as it is, so an implied flit after it counts on from the last
-  non-raw flit.
+* a good implied flit takes the previous non-raw flit's number plus one, if that flit had one,
+* a flit with a CRC error gets no number, and neither does an implied flit after a non-raw flit
+  without a number, nor the first non-raw flit after a core reset or a realignment unless it is
+  good and explicit.
 
 A number is never taken from a flit with a CRC error, and a good explicit flit restores the
 numbering. Without the first rule a bit error in flit 150's number field (read as 182) would pass
