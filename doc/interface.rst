@@ -782,7 +782,9 @@ can still complete.
    * - ``rx_rst_n{m}``
      - words after release
      - The front end samples the PHY again from the 13th ``rx_clk{m}`` edge after the pin
-       rises, and ignores words and markers before it. The first marker from then on is taken,
+       rises, and ignores words and markers before it. A flit marked before that edge can be
+       taken on the partner module alone and is then reported as a missing marker, so the next
+       marked flit must come at least ten flits later. The first marker from then on is taken,
        and the direction realigns once its partner module has a new marker as well.
    * - ``cfg_rst_n``
      - during the reset
